@@ -649,8 +649,9 @@ A lookup that finds its queue empty bypasses it.
 The bank arbiter grants one macro access per cycle: a clear word first, then
 the write of a read-modify-write, then its read, then the lookup queues in
 round robin. Without contention, a lookup whose inputs are captured at edge
-*k* has its result on the ``rsp`` outputs after edge *k* + 4, and its credit
-pulse after edge *k* + 2. Results of one queue leave in order; results of the
+*k* is read from the macros at edge *k* + 1, its credit pulse is on the
+``credit`` output after edge *k* + 1, and its result is on the ``rsp`` outputs
+after edge *k* + 4. Results of one queue leave in order; results of the
 two queues of a bank leave in grant order.
 
 A read-modify-write reads the four slots of the bucket, corrects them, tests
