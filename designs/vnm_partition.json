@@ -10,7 +10,7 @@
     "inc": [],
     "data": [],
     "seconds": 20,
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=lookup", "+test=rmw", "+test=ecc", "+test=workload", "+test=reset"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -467,9 +467,12 @@ bank result arrives at the top, and once for each read of a command.
 ``CMD_RESULT`` has these fields: bits 3:0 status, bit 4 ``in_stash`` (the key
 of the last insert or search is in the stash), bits 9:8 ``way``, bits 11:10
 ``slot``, bits 19:12 ``bucket``, bits 23:20 ``kicks`` (number of entries
-moved by the last insert), bits 31:24 ``sequence`` (counts completed table
+moved by the last insert, held at 15 for a chain of 16), bits 31:24 ``sequence`` (counts completed table
 commands, seed writes and ``CTRL`` writes, modulo 256). Status values: 1
-inserted, 2 replaced, 3 deleted, 4 not found, 5 full, 6 found, 7 cleared.
+inserted, 2 replaced, 3 deleted, 4 not found, 5 full, 6 found, 7 cleared. The
+``way``, ``slot`` and ``bucket`` fields are 0 when the key is not readable in
+a bucket after the command, for example when the injection made its write
+uncorrectable.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -661,6 +664,20 @@ then answers. Lookups granted between its read and its write see the old
 contents. A clear writes zero into word 0 to 255 of all four macros of the
 bank, one word per cycle, and answers after the last write. The partition
 answers every request within 300 cycles (a clear) or 12 cycles (other ops).
+
+The answer to a read-modify-write describes the bucket as it was read,
+before the write: ``found``, ``free``, ``data``, ``data_error`` and
+``corrected`` alike. ``done`` is 0 for a find. A clear reads no slot and
+answers with ``done`` 1 and ``data_error`` and ``corrected`` 0. Every answer
+and every result is a one-cycle pulse of its ``valid``. A slot is good when it
+holds no uncorrectable error, so a slot with a corrected single-bit error is
+good, and a flipped check bit counts as a corrected error.
+
+A result leaves exactly three edges after its macro read. The credit pulse of
+a lookup follows its read at once, so a lookup that is read at edge *g* has its
+credit pulse after edge *g* and its result after edge *g* + 3. The partition's
+``rst_n`` must stay low for at least 8 cycles, as the core reset does, and a
+lookup may be captured from the second edge that samples ``rst_n`` high.
 
 A lookup compares its key with the four slots after correction. A slot hits
 when it is valid, good and its key equals the lookup's key. If several slots
