@@ -255,9 +255,9 @@ Stash
 
 Each table has a stash of eight entries (valid, key, value) beside the banks.
 Every lookup probes its table's stash in the cycle in which it is issued. When
-a key is found in more than one place (only while an entry is being moved),
-all places hold the same value, and the stash result is taken first, then way
-0, then way 1. Within a bucket a key is in one slot at most.
+a key is found in more than one place at one instant (only while an entry is
+being moved), all places hold the same value. A lookup takes the stash result
+first, then way 0, then way 1. Within a bucket a key is in one slot at most.
 
 Lookup results and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,8 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
 
 The counters are 32 bits wide and stop at ``0xFFFFFFFF``. A lookup is counted
 when its response leaves the port. A corrected bucket read is counted when its
-bank result arrives at the top, and once for each read of a command.
+bank result arrives at the top, and once for each read-modify-write answer of
+a command that has ``corrected`` set.
 
 ``CMD_RESULT`` has these fields: bits 3:0 status, bit 4 ``in_stash`` (the key
 of the last insert or search is in the stash), bits 9:8 ``way``, bits 11:10
@@ -491,11 +492,13 @@ A kick step moves a victim out of a full bucket. The victim is the slot given
 by a rotating two-bit counter of the engine (a slot with an uncorrectable
 error is free, so it is never a victim). The engine copies the victim into a
 free stash entry, takes a snapshot of the lookups of that table that are
-issued and still miss a bank result, waits until each of them has both bank
-results, and then overwrites the victim's slot with the entry being placed,
+issued and still miss a bank result (it includes every lookup whose stash
+probe did not see the copy), waits until each of them has both bank results, and then overwrites the victim's slot with the entry being placed,
 on condition that the slot still holds the victim. The victim then tries its
 other bucket: a free slot there takes it, and its stash entry is released when
 that write has completed. Otherwise the next kick starts from that bucket. The
+condition of an overwrite cannot fail while the engine is the only writer of
+the table. The
 chain stops after 16 kicks, or when no stash entry is free for the next victim,
 and the last victim then stays in the stash as a resident. The insert still
 succeeds (status inserted, with ``in_stash`` set if the new key itself ended in
@@ -505,7 +508,10 @@ the stash).
 command (status deleted), or finds nothing (status not found). After each
 delete the engine retries every stash resident of that table once: a resident
 whose way 0 or way 1 bucket has a free slot is written there and then released
-from the stash. Retries never kick.
+from the stash. Retries never kick. The pass runs after the delete's APB
+transfer has completed, so you can see its outcome in ``STASH_COUNT`` a
+little later (within 1,000 ``clk`` cycles when no other command overtakes
+it).
 
 **Search** of key *K* reports where *K* is and puts its value in
 ``SEARCH_VALUE`` (status found or not found).
@@ -556,7 +562,7 @@ edge.
    * - *t*\ ``_lkP_credit``
      - out
      - 1
-     - one pulse for each entry that leaves queue P
+     - one pulse for each lookup that leaves queue P or bypasses it
    * - *t*\ ``_rsp_valid``
      - out
      - 1
@@ -647,7 +653,11 @@ Each bank has one queue per source port, ``BANK_QUEUE_DEPTH`` entries deep
 (default 8). The sender starts with ``BANK_QUEUE_DEPTH`` credits for each
 queue, spends one for each lookup, and gets one back for each credit pulse. A
 lookup sent without a credit is a protocol error and its result is undefined.
-A lookup that finds its queue empty bypasses it.
+A lookup that finds its queue empty bypasses it. The credit loop is six
+cycles at the top (issue, request repeater, partition input, grant and credit
+pulse, credit repeater, counter update), so the default depth of 8 lets one
+port keep one bank busy. A lookup can wait behind a clear of its bank for up
+to 257 cycles.
 
 The bank arbiter grants one macro access per cycle: a clear word first, then
 the write of a read-modify-write, then its read, then the lookup queues in
