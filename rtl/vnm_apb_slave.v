@@ -134,7 +134,9 @@ module vnm_apb_slave (
             apb_prdata <= 32'd0;
             apb_pslverr <= 1'b0;
         end else if (ready) begin
-            ready <= 1'b0;
+            if (apb_penable) begin
+                ready <= 1'b0;
+            end
         end else if (waiting) begin
             if (!ready_synced) begin
                 waiting <= 1'b0;
@@ -151,7 +153,9 @@ module vnm_apb_slave (
             end else if (!request && !acknowledge_synced && !busy_synced) begin
                 request <= 1'b1;
             end
-        end else if (apb_psel && !apb_penable) begin
+        // Start on psel alone, so that a setup phase that fell in the reset
+        // synchronizer's last cycles is still taken in its access phase
+        end else if (apb_psel) begin
             if (apb_pwrite ? core_write : core_read) begin
                 if (ready_synced) begin
                     waiting <= 1'b1;

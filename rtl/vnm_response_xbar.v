@@ -1,0 +1,117 @@
+// Response crossbar with repeater registers
+
+module vnm_response_xbar #(
+    parameter VALUE_WIDTH = 24
+) (
+    input  wire                     clk,
+    input  wire                     rst_n,
+
+    input  wire [7:0]               rsp_valid,
+    input  wire [7:0]               rsp_port,
+    input  wire [31:0]              rsp_tag,
+    input  wire [7:0]               rsp_hit,
+    input  wire [8*VALUE_WIDTH-1:0] rsp_value,
+    input  wire [7:0]               rsp_corrected,
+    input  wire [7:0]               rsp_error,
+    input  wire [15:0]              rsp_err_slot,
+    input  wire [63:0]              rsp_bucket,
+    input  wire [7:0]               lk0_credit,
+    input  wire [7:0]               lk1_credit,
+
+    input  wire [7:0]               upd_rsp_valid,
+    input  wire [7:0]               upd_rsp_found,
+    input  wire [15:0]              upd_rsp_found_slot,
+    input  wire [7:0]               upd_rsp_free,
+    input  wire [15:0]              upd_rsp_free_slot,
+    input  wire [7:0]               upd_rsp_done,
+    input  wire [455:0]             upd_rsp_data,
+    input  wire [7:0]               upd_rsp_data_error,
+    input  wire [7:0]               upd_rsp_corrected,
+
+    output reg  [7:0]               result_valid,
+    output reg  [7:0]               result_port,
+    output reg  [31:0]              result_tag,
+    output reg  [7:0]               result_hit,
+    output reg  [8*VALUE_WIDTH-1:0] result_value,
+    output reg  [7:0]               result_error,
+    output reg  [7:0]               credit0,
+    output reg  [7:0]               credit1,
+
+    output wire [7:0]               result_corrected,
+    output wire                     error_valid,
+    output reg  [2:0]               error_bank,
+    output reg  [7:0]               error_bucket,
+    output reg  [1:0]               error_slot,
+
+    output reg  [7:0]               update_valid,
+    output reg  [7:0]               update_found,
+    output reg  [15:0]              update_found_slot,
+    output reg  [7:0]               update_free,
+    output reg  [15:0]              update_free_slot,
+    output reg  [7:0]               update_done,
+    output reg  [455:0]             update_data,
+    output reg  [7:0]               update_data_error,
+    output reg  [7:0]               update_corrected
+);
+
+    reg [7:0]  result_corrected_flag;
+    reg [15:0] result_err_slot;
+    reg [63:0] result_bucket;
+
+    // Repeat every partition output once
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid <= 8'h00;
+            credit0 <= 8'h00;
+            credit1 <= 8'h00;
+            update_valid <= 8'h00;
+        end else begin
+            result_valid <= rsp_valid;
+            credit0 <= lk0_credit;
+            credit1 <= lk1_credit;
+            update_valid <= upd_rsp_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        result_port <= rsp_port;
+        result_tag <= rsp_tag;
+        result_hit <= rsp_hit;
+        result_value <= rsp_value;
+        result_error <= rsp_error;
+        result_corrected_flag <= rsp_corrected;
+        result_err_slot <= rsp_err_slot;
+        result_bucket <= rsp_bucket;
+        update_found <= upd_rsp_found;
+        update_found_slot <= upd_rsp_found_slot;
+        update_free <= upd_rsp_free;
+        update_free_slot <= upd_rsp_free_slot;
+        update_done <= upd_rsp_done;
+        update_data <= upd_rsp_data;
+        update_data_error <= upd_rsp_data_error;
+        update_corrected <= upd_rsp_corrected;
+    end
+
+    // Flag corrected bucket reads per partition
+    assign result_corrected = result_valid & result_corrected_flag;
+
+    // Pick the lowest partition with an uncorrectable error
+    wire [7:0] error_seen = result_valid & result_error;
+    integer bank;
+
+    assign error_valid = |error_seen;
+
+    always @(*) begin
+        error_bank = 3'd0;
+        error_bucket = 8'h00;
+        error_slot = 2'd0;
+        for (bank = 7; bank >= 0; bank = bank - 1) begin
+            if (error_seen[bank]) begin
+                error_bank = bank[2:0];
+                error_bucket = result_bucket[8*bank +: 8];
+                error_slot = result_err_slot[2*bank +: 2];
+            end
+        end
+    end
+
+endmodule
