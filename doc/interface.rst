@@ -41,7 +41,9 @@ controls the reset directly. In functional operation ``test_mode`` and
      - Both effects.
 
 Every flop has a synchronous reset or none. The minimum lengths cover the two
-synchronizer stages and the reset register of each partition with margin.
+synchronizer stages and the reset register of each partition with margin. A
+response can still complete at the edge at which the core reset acts, because
+``rsp_valid`` comes from a register; no response completes after it.
 
 A ``ready`` output is the AND of its register and the inverted synchronized
 reset, so no transfer completes at a rising edge at which the logic behind the
@@ -263,8 +265,12 @@ Lookup results and commands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A command takes effect for every lookup that is accepted at a port after the
-APB transfer that carried the command has completed. For a lookup of key *K*
-that is accepted while a command is in flight, the rules are:
+APB transfer that carried the command has completed. A lookup that is
+accepted before that and answered after the command started can still be
+waiting at its port or in its queues while the command runs, so it is treated
+as in flight. ``CTRL.geneve`` is applied when the result leaves the reorder
+buffer. For a lookup of key *K* that is in flight with a command, the rules
+are:
 
 .. list-table:: Lookups against a command in flight
    :header-rows: 1
@@ -406,7 +412,8 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
        14:9 ``position1``, bit 16 table (0 TX, 1 RX), bit 31 ``armed``.
        While armed, the next write of one slot of that table has codeword
        bit ``position0`` flipped if ``enable0`` and bit ``position1`` flipped
-       if ``enable1``. ``armed`` then reads 0. A table clear is not a write of
+       if ``enable1`` (one position named twice flips nothing). ``armed``
+       then reads 0. A table clear is not a write of
        one slot.
    * - ``0x044``
      - ``STASH_COUNT``
@@ -458,7 +465,8 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
      - WO
      - core
      - none
-     - any write clears the eight counters
+     - any write clears the eight counters, and a read completes with
+       ``pslverr``
 
 The counters are 32 bits wide and stop at ``0xFFFFFFFF``. A lookup is counted
 when its response leaves the port. A corrected bucket read is counted when its
@@ -482,10 +490,10 @@ Commands are carried out one at a time by the update engine.
 
 **Insert** of key *K* with value *V*. If *K* is present, in a bucket or in
 the stash, its value is replaced in place (status replaced). Otherwise *K* is
-written into a free slot of its way 0 bucket, else of its way 1 bucket (status
-inserted). A slot is free when its valid bit is 0 or it holds an uncorrectable
+written into the lowest free slot of its way 0 bucket, else of its way 1
+bucket (status inserted). A slot is free when its valid bit is 0 or it holds an uncorrectable
 error. When both buckets are full and a stash entry is free, a kick chain
-runs. When both buckets are full and no stash entry is free, the insert fails
+runs, starting from the way 0 bucket. When both buckets are full and no stash entry is free, the insert fails
 without changing the table (status full).
 
 A kick step moves a victim out of a full bucket. The victim is the slot given

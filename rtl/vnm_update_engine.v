@@ -334,14 +334,28 @@ module vnm_update_engine (
     wire [2:0]  retry_index = lowest_set(retry_rx_next ? retry_rx : retry_tx);
     wire        retry_resident = retry_rx_next ? rx_stash_valid[retry_index] : tx_stash_valid[retry_index];
 
-    // Collect partition responses of the current table, one per way
-    wire [7:0]   select_valid = table_select ? rx_upd_rsp_valid : tx_upd_rsp_valid;
-    wire [7:0]   select_found = table_select ? rx_upd_rsp_found : tx_upd_rsp_found;
-    wire [15:0]  select_found_slot = table_select ? rx_upd_rsp_found_slot : tx_upd_rsp_found_slot;
-    wire [7:0]   select_free = table_select ? rx_upd_rsp_free : tx_upd_rsp_free;
-    wire [15:0]  select_free_slot = table_select ? rx_upd_rsp_free_slot : tx_upd_rsp_free_slot;
-    wire [7:0]   select_done = table_select ? rx_upd_rsp_done : tx_upd_rsp_done;
-    wire [455:0] select_data = table_select ? rx_upd_rsp_data : tx_upd_rsp_data;
+    // Collect partition responses, one per way. Only one table has a request
+    // in flight outside the power-up clear, so the two tables are ORed instead
+    // of selected, which keeps table_select off this wide path.
+    wire [7:0]   select_valid = tx_upd_rsp_valid | rx_upd_rsp_valid;
+    wire [7:0]   select_found = (tx_upd_rsp_valid & tx_upd_rsp_found) | (rx_upd_rsp_valid & rx_upd_rsp_found);
+    wire [7:0]   select_free = (tx_upd_rsp_valid & tx_upd_rsp_free) | (rx_upd_rsp_valid & rx_upd_rsp_free);
+    wire [7:0]   select_done = (tx_upd_rsp_valid & tx_upd_rsp_done) | (rx_upd_rsp_valid & rx_upd_rsp_done);
+    wire [15:0]  select_found_slot;
+    wire [15:0]  select_free_slot;
+    wire [455:0] select_data;
+
+    genvar part;
+    generate
+        for (part = 0; part < 8; part = part + 1) begin : gen_select
+            assign select_found_slot[2*part +: 2] = ({2{tx_upd_rsp_valid[part]}} & tx_upd_rsp_found_slot[2*part +: 2]) |
+                                                    ({2{rx_upd_rsp_valid[part]}} & rx_upd_rsp_found_slot[2*part +: 2]);
+            assign select_free_slot[2*part +: 2] = ({2{tx_upd_rsp_valid[part]}} & tx_upd_rsp_free_slot[2*part +: 2]) |
+                                                   ({2{rx_upd_rsp_valid[part]}} & rx_upd_rsp_free_slot[2*part +: 2]);
+            assign select_data[57*part +: 57] = ({57{tx_upd_rsp_valid[part]}} & tx_upd_rsp_data[57*part +: 57]) |
+                                                ({57{rx_upd_rsp_valid[part]}} & rx_upd_rsp_data[57*part +: 57]);
+        end
+    endgenerate
 
     reg         merge0_found;
     reg  [1:0]  merge0_found_slot;
