@@ -658,12 +658,12 @@ Partition behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 Each bank has one queue per source port, ``BANK_QUEUE_DEPTH`` entries deep
-(default 8). The sender starts with ``BANK_QUEUE_DEPTH`` credits for each
+(default 12). The sender starts with ``BANK_QUEUE_DEPTH`` credits for each
 queue, spends one for each lookup, and gets one back for each credit pulse. A
 lookup sent without a credit is a protocol error and its result is undefined.
 A lookup that finds its queue empty bypasses it. The credit loop is six
 cycles at the top (issue, request repeater, partition input, grant and credit
-pulse, credit repeater, counter update), so the default depth of 8 lets one
+pulse, credit repeater, counter update), so a depth of 8 or more lets one
 port keep one bank busy. A lookup can wait behind a clear of its bank for up
 to 257 cycles.
 

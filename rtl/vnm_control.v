@@ -1,7 +1,7 @@
 // Control, update engine and stashes
 
 module vnm_control #(
-    parameter BANK_QUEUE_DEPTH = 8
+    parameter BANK_QUEUE_DEPTH = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -3,7 +3,7 @@
 module vnm_issue #(
     parameter KEY_WIDTH        = 32,
     parameter VALUE_WIDTH      = 24,
-    parameter BANK_QUEUE_DEPTH = 8
+    parameter BANK_QUEUE_DEPTH = 12
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -19,8 +19,8 @@ module vnm_issue #(
     input  wire [7:0]                 stash_valid,
     input  wire [8*KEY_WIDTH-1:0]     stash_key,
     input  wire [8*VALUE_WIDTH-1:0]   stash_value,
-    output wire                       stash_hit,
-    output wire [VALUE_WIDTH-1:0]     stash_hit_value,
+    output reg                        stash_hit,
+    output reg  [VALUE_WIDTH-1:0]     stash_value_found,
 
     input  wire                       rob_full,
     input  wire [3:0]                 rob_index,
@@ -88,8 +88,12 @@ module vnm_issue #(
         end
     endgenerate
 
-    assign stash_hit = |stash_match;
-    assign stash_hit_value = stash_term[8];
+    // Register the probe at the issue edge, so that the reorder buffer takes
+    // it one cycle after the allocation instead of through the 16-entry fanout
+    always @(posedge clk) begin
+        stash_hit <= |stash_match;
+        stash_value_found <= stash_term[8];
+    end
 
     // Register the request for the partitions
     always @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Bank partition holding bank n of the TX and RX tables
 
 module vnm_partition #(
-    parameter BANK_QUEUE_DEPTH = 8
+    parameter BANK_QUEUE_DEPTH = 12
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -12,9 +12,9 @@ module vnm_reorder_buffer #(
 
     input  wire                     allocate,
     input  wire [CONTEXT_WIDTH-1:0] allocate_context,
-    input  wire                     allocate_hit,
-    input  wire [VALUE_WIDTH-1:0]   allocate_value,
     output reg  [3:0]               allocate_index,
+    input  wire                     stash_hit,
+    input  wire [VALUE_WIDTH-1:0]   stash_value,
     output reg                      full,
 
     input  wire [7:0]               result_valid,
@@ -41,6 +41,7 @@ module vnm_reorder_buffer #(
     reg  [DEPTH-1:0] retire_pointer;
     reg  [4:0]       count;
     reg              empty;
+    reg              record;
 
     wire [DEPTH-1:0] entry_done;
     wire [DEPTH-1:0] entry_hit;
@@ -74,7 +75,10 @@ module vnm_reorder_buffer #(
                 assign select[bank] = result_here[bank] & (result_tag[4*bank +: 4] == entry);
             end
 
+            // The stash result of an allocation arrives one cycle later, when
+            // the allocation pointer has moved on to the next entry
             wire allocate_here = allocate & allocate_pointer[entry];
+            wire record_here = record & allocate_pointer[(entry + 1) % DEPTH];
             wire write0 = |select[3:0];
             wire write1 = |select[7:4];
             wire hit0 = |(select[3:0] & result_hit[3:0]);
@@ -89,14 +93,14 @@ module vnm_reorder_buffer #(
 
             // Merge on arrival rather than at retire, to keep one value per entry
             wire [VALUE_WIDTH-1:0] merge [0:8];
-            assign merge[0] = {VALUE_WIDTH{allocate_here}} & allocate_value;
+            assign merge[0] = {VALUE_WIDTH{record_here}} & stash_value;
             for (bank = 0; bank < 8; bank = bank + 1) begin : gen_merge
                 assign merge[bank+1] = merge[bank] | ({VALUE_WIDTH{take[bank]}} & result_value[bank*VALUE_WIDTH +: VALUE_WIDTH]);
             end
 
             // Gate the entry clocks, on throughout reset
-            wire status_enable = ~rst_n | allocate_here | write0 | write1;
-            wire value_enable = ~rst_n | allocate_here | take0 | take1;
+            wire status_enable = ~rst_n | allocate_here | record_here | write0 | write1;
+            wire value_enable = ~rst_n | record_here | take0 | take1;
             wire context_enable = ~rst_n | allocate_here;
             wire status_clk;
             wire value_clk;
@@ -140,9 +144,9 @@ module vnm_reorder_buffer #(
 
             // Merge hit and error flags
             always @(posedge status_clk) begin
-                if (allocate_here) begin
-                    hit <= allocate_hit;
-                    locked <= allocate_hit;
+                if (record_here) begin
+                    hit <= stash_hit;
+                    locked <= stash_hit;
                     error <= 1'b0;
                 end else begin
                     hit <= hit | hit0 | hit1;
@@ -192,7 +196,9 @@ module vnm_reorder_buffer #(
             count <= 5'd0;
             full <= 1'b0;
             empty <= 1'b1;
+            record <= 1'b0;
         end else begin
+            record <= allocate;
             if (allocate) begin
                 allocate_pointer <= {allocate_pointer[DEPTH-2:0], allocate_pointer[DEPTH-1]};
                 allocate_index <= (allocate_index == LAST_INDEX) ? 4'd0 : allocate_index + 4'd1;
