@@ -1,0 +1,264 @@
+Floorplan
+=========
+
+Bhangra-VNM is a strip of eight identical bank partitions between a north
+band that carries the transmit pipeline and a south band that carries the
+receive pipeline. A 50 um column in the middle of the strip holds the hashes,
+issue logic, reorder buffers, stashes and update engine. This document gives
+the sizes that the flow scripts use and shows how they were derived. The
+scripts are ``flow/vnm_partition/floorplan.tcl``, ``pins.tcl`` and ``pdn.tcl``
+for the partition, and the files of the same names under ``flow/bhangra_vnm``
+for the top.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition outline is 123.0 by 129.6 um. The core is inset by 1.08 um on
+every side, which is four rows and twenty sites, so the core is 120.798 by
+127.44 um (15,394.5 um2).
+
+The width follows from the macro rows. Each row holds four ``fakeram_256x64``
+macros (16.72 by 42.0 um) as two facing pairs around a 20 um logic column, so
+a row needs 4 x 16.72 + 2 x 20 = 106.88 um. The remaining 13.9 um form a
+channel between the two pairs, with the backs of the macros on both sides.
+
+The height is set from synthesis so that the placed partition reaches 53%
+utilization, counted as standard cells, taps and macros over the core, with
+fill and decap left out. The eight macros take 5,617.9 um2. The synthesized
+netlist has 1,972.3 um2 of standard cells (12,042 cells, 3,903 flops), and the
+placed partition has 2,538.6 um2:
+
+.. list-table:: Standard-cell area of the partition
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells, flops as DFFHQN
+     - 1,972.3
+   * - scan flops (SDFH in place of DFFHQN, 0.073 um2 each)
+     - 284.5
+   * - 2,532 tap and end cells
+     - 73.8
+   * - port buffers, repair and scan-enable buffers, ties
+     - 208.0
+   * - placed total
+     - 2,538.6
+
+The core that gives 53% is (2,538.6 + 5,617.9) / 0.53 = 15,390 um2. With the
+core width fixed at 120.798 um, the core height is 127.4 um, which is 472
+rows, and the outline height is 129.6 um. The placed partition measures
+52.98%. The placed area is about 1.29 times the synthesized area, so if the
+synthesized standard-cell area moves by more than about 115 um2 either way,
+the utilization leaves the 53 +/- 1% band, and you must set the height again
+in ``floorplan.tcl``. The outline is fixed when the RTL is frozen.
+
+Macros
+~~~~~~
+
+The TX macros form a row just north of the midline and the RX macros a row
+just south of it. All pins of the macro are on its left edge in M4, with the
+read data in the lower 18 um and the control and write data above it, so the
+orientations are chosen to turn every pin edge toward a logic column.
+
+.. list-table:: Macro placement, west to east
+   :header-rows: 1
+
+   * - row
+     - orientations
+     - lower edge (um)
+   * - TX
+     - MY, R0, MY, R0
+     - 65.088
+   * - RX
+     - R180, MX, R180, MX
+     - 22.536
+
+The west macro of each pair is mirrored about the y axis so that its pins face
+east into the column. The RX row is mirrored about the x axis, so its control
+pins face the RX band in the south, and its read data lies next to the
+midline, as in the TX row. One row of space separates the two rows at the
+midline, because ``place_macro`` moves each macro by up to a track to put its
+pins on the M4 tracks. The outer macros stand flush with the core edge, so no
+short row is left at the partition edge.
+
+The TX logic band (queues, arbiters, read-modify-write units and the port
+registers) lies between the TX row and the north edge, and the RX band between
+the RX row and the south edge. Each band is about 21.4 um tall.
+
+Keep-outs
+~~~~~~~~~
+
+Rows are cut 1.08 um to the side of each macro and 0.54 um above and below it,
+so no standard cell touches a macro. Every input of the macro needs about
+50 ps of hold at every corner, which takes about five buffers an input, or
+about 32 um2 a macro. Beside each macro's input pins (the upper 23 um of the pin
+edge in R0) a strip 4.32 um wide is therefore filled to 50% at most by global
+placement, which leaves about 50 um2 free for the hold buffers. The strips are
+soft blockages, because the detailed placer treats every other kind of
+blockage as hard.
+
+Pins
+~~~~
+
+The TX ports are on the north edge and the RX ports on the south edge, on the
+vertical tracks of M5. M6 is the top routing layer of the partition and runs
+horizontally, so it cannot carry a pin on a horizontal edge. ``pins.tcl``
+writes the resulting order to ``flow/vnm_partition/pin_order.txt``.
+
+.. list-table:: Partition pin groups, as fractions of the edge from the west
+   :header-rows: 1
+
+   * - group
+     - north edge
+     - south edge
+   * - ``lk0_*``
+     - ``tx_lk0_*``, 0.02 to 0.24
+     - ``rx_lk0_*``, 0.02 to 0.24
+   * - ``lk1_*``
+     - ``tx_lk1_*``, 0.26 to 0.47
+     - ``rx_lk1_*``, 0.26 to 0.47
+   * - clock, reset and test
+     - ``clk`` at the middle, then ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[0]``, ``scan_out[0]``
+     - ``scan_in[1]``, ``scan_out[1]`` at the middle
+   * - ``rsp_*``
+     - 0.53 to 0.64
+     - 0.53 to 0.64
+   * - ``upd_req_*``
+     - 0.66 to 0.84
+     - 0.66 to 0.84
+   * - ``upd_rsp_*``
+     - 0.86 to 0.98
+     - 0.86 to 0.98
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Partition grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps across the whole partition, joined to the macros' M4 supply pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps that carry the ``VDD`` and ``VSS`` block pins
+
+The M5 straps run over the macros too, because the M1, M2 and M6 straps all
+run horizontally and only M5 can join the macros' horizontal M4 pins.
+
+Top level
+---------
+
+Outline
+~~~~~~~
+
+The strip is 8 x 123.0 um of partitions, six channels of 4.2 um, and the
+50 um column, so its core is 1,059.2 um wide. Its height is the partition
+(129.6 um) and two bands of 93 rows (25.11 um), rounded up to the row grid, so
+its core is about 180 um tall. The core is inset by 1.08 um, as in the
+partition. The script takes the partition's size from its abstract.
+
+.. list-table:: Regions of the strip
+   :header-rows: 1
+
+   * - region
+     - size
+     - content
+   * - north band
+     - full width, 25.1 um
+     - TX port logic at the center, TX crossbar and repeaters, APB slave at
+       the west end
+   * - partition row
+     - 129.6 um
+     - ``u_part0`` to ``u_part3`` west of the column, ``u_part4`` to
+       ``u_part7`` east of it, all R0
+   * - center column
+     - 50 um wide, between the bands
+     - hashes, issue, reorder buffers, stashes, update engine, counters
+   * - south band
+     - full width, 25.1 um
+     - RX port logic at the center, RX crossbar and repeaters
+
+The channels are 4.2 um wide, so that they stay at 4 um or more after
+``place_macro`` has moved each partition by up to a track. Rows are cut 2 um
+to the side of each partition, so the channels hold no cells.
+
+Pins
+~~~~
+
+.. list-table:: Top pin placement
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layers
+   * - ``tx0_*`` west of the middle, ``tx1_*`` east of it, within the column's
+       width
+     - north
+     - M5, M7
+   * - ``clk`` at the middle, ``rst_n`` 0.96 um east of it
+     - north
+     - M5
+   * - ``rx0_*`` and ``rx1_*``, as on the north edge
+     - south
+     - M5, M7
+   * - ``apb_*``, including ``apb_pclk`` and ``apb_presetn``
+     - west
+     - M4, M6
+   * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - east
+     - M4, M6
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails in the bands and the column
+   * - M5, M6
+     - vertical, horizontal
+     - 0.12, 0.288
+     - 5.4
+     - straps in the bands and the column
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps over the whole strip, joined to each partition's M6 pins
+   * - M8, M9
+     - horizontal, vertical
+     - 1.6
+     - 21.6
+     - meshes, with the ``VDD`` and ``VSS`` block pins on M9
+
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to
+M9 a cut pitch of 0.114 um, because the default via arrays break the
+kit's via spacing rules there.

@@ -1,0 +1,281 @@
+Implementation flow
+===================
+
+Bhangra-VNM is implemented in two levels: the bank partition
+``vnm_partition``, hardened once and placed eight times, and the top level
+``bhangra_vnm``, which sees the partition through its abstract and timing
+views. The flow is a small library of Yosys and OpenROAD Tcl scripts under
+``flow/``, driven by the ``Makefile``. Each OpenROAD stage reads the database
+of the stage before it and saves its own under ``build/flow/LEVEL/``.
+
+Running the flow
+----------------
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - target
+     - what it builds
+   * - ``platform``
+     - the run-time copy of the ASAP7 platform in ``build/platform/asap7``
+   * - ``synth``
+     - both netlists, ``build/flow/LEVEL/synth.v``, with a cell report in
+       ``cells.txt``
+   * - ``partition``
+     - the partition through placement, ``build/flow/vnm_partition/place.odb``
+   * - ``views``
+     - the partition's abstract LEF and one Liberty view a corner
+   * - ``top``
+     - the top through placement, ``build/flow/bhangra_vnm/place.odb``
+   * - ``ci-flow``
+     - the partition through placement with its checks, and the top's netlist
+   * - ``check-flow``, ``check-floorplan``, ``check-platform``
+     - one of the checks below, on what is built
+
+Every tool run uses ``THREADS`` threads (4 unless you set it), and a run
+repeats exactly at a fixed thread count. A stage is run again when the content
+of one of its inputs changes, never for a new file date alone: each stage has a
+stamp file with the SHA-256 sums of its inputs, and the stamp is rewritten only
+when a sum differs. To rerun from a stage, edit its script or remove its
+database.
+
+.. list-table:: Stages of each level
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - ``synth``
+     - ``flow/common/synth.tcl``
+     - Yosys synthesis at the SS corner
+   * - ``floorplan``
+     - ``flow/LEVEL/floorplan.tcl``
+     - outline, macros or partitions, scan flops, taps, keep-outs
+   * - ``pdn``
+     - ``flow/LEVEL/pdn.tcl``
+     - power grid and supply pins
+   * - ``pins``
+     - ``flow/LEVEL/pins.tcl``
+     - signal pins
+   * - ``place``
+     - ``flow/LEVEL/place.tcl``
+     - global placement, scan stitching, port buffers, repair, detailed
+       placement, reports and picture
+   * - ``views``
+     - ``flow/vnm_partition/views.tcl``
+     - the partition's views for the top
+
+Every stage reads the platform copy, which is built without any view of the
+withdrawn ``fakeram_256x128``. ``scripts/check_no_256x128.sh`` fails if that
+name appears in the copy, in a netlist or in a GDS.
+
+Synthesis
+---------
+
+Both levels are mapped with the slow (SS) libraries, LVT first, so that flops
+and clock buffers come from LVT, with SLVT allowed for logic. RVT is read only
+for the clock gate ``ICGx1_ASAP7_75t_R`` that ``vnm_clock_gate`` names. Adders
+use Yosys's Kogge-Stone map, and ABC maps for delay at the 909 ps period. Every
+flop is mapped to DFFHQN, because DFFHQx4 has no scan twin, and registers are
+named after their wires before flop mapping. The partition is flat, and the
+top keeps each ``vnm_partition`` as a black box.
+
+The platform's own don't-use list bars scan flops and clock gates, so the flow
+replaces it with one of its own: drives below x1, the ``xp`` cells, DFFHQx4,
+negative-edge and asynchronous flops, latches and RVT. SLVT must stay at or
+below 32% of the cells of each level, and ``cells.txt`` gives the share.
+
+Placement
+---------
+
+Each level is placed globally at a target density of 0.60, then its scan
+chains are stitched, its ties get a cell each, its ports are buffered, and
+``repair_design`` fixes slew, capacitance and fanout before detailed
+placement. While placing and repairing, ``scan_en`` and ``test_mode`` are left
+free, because under case analysis they read as constants and would never be
+buffered. The reports then set them to 0 again. The partition is placed
+timing driven. The top is placed for wire length, because the timing-driven
+placer's own repair rounds took over 20 minutes at the top's 55,000 cells.
+The top also removes the buffers that ABC left in its netlist and repairs
+with a 200 um limit on wire length, because the partition views carry no slew
+limit on their pins. After repair, the SLVT cells with the most setup slack are
+swapped to LVT until SLVT is at most 30% of the standard cells, which keeps the
+32% limit with a margin. The top's synthesis can exceed that limit (37.8% of
+its cells on one version of the RTL), while the partition stays near 20%. Each ``place`` stage writes these reports:
+
+.. list-table:: Placement reports in ``build/flow/LEVEL/``
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``place_timing.txt``
+     - WNS, TNS, worst setup and hold slack at SS with ideal clocks, slew
+       and capacitance violations, utilization and Vt mix
+   * - ``place_paths.txt``
+     - the ten worst setup paths, and the ten worst between registers
+   * - ``place_checks.txt``
+     - the output of ``check_setup``, empty when clean
+   * - ``placed.png``
+     - the placed level, without its supply straps
+
+Scan
+----
+
+The floorplan stage replaces every DFFHQN by the SDFH of the same drive and
+Vt, with SE on ``scan_en`` and SI tied low, so the netlist that is timed at
+placement is the scan netlist. After global placement the flops are stitched by
+location:
+
+* the partition has two chains, the northern half of its flops on chain 0 and
+  the southern half on chain 1;
+* top chain *k* (0 to 15) runs through chain *k* mod 2 of partition *k*/2 and
+  then through one sixteenth of the top's ``clk`` flops, taken from west to
+  east;
+* top chain 16 holds the ``apb_pclk`` flops alone.
+
+No chain crosses a clock domain, and no chain ends on the first stage of a
+synchronizer. Because ASAP7's scan flop has only QN, each chain inverts
+at every flop.
+
+Constraints
+-----------
+
+The constraints are in ps and fF, one file per level and mode under
+``constraints/``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``apb_pclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 909 ps
+     - 10 ns
+     - 0, 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1, 1
+
+Both clocks have 27 ps of setup and 8 ps of hold uncertainty. Cells and nets
+carry 5% derates early and late, and ``fakeram_256x64``, which has a typical
+view only, carries 10%. Every input is driven by ``BUFx4_ASAP7_75t_L`` and
+every output drives 5 fF. Port budgets count from the mean clock arrival at
+the port registers, through ``at_mean_arrival``.
+
+.. list-table:: Top port budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ps)
+     - output delay (ps)
+   * - ``tx*``
+     - ``clk``
+     - 360
+     - 410
+   * - ``rx*``
+     - ``clk``
+     - 410
+     - 360
+   * - APB bus
+     - ``apb_pclk``
+     - 5,000
+     - 5,000
+   * - ``scan_in``, ``scan_out`` (bit 16 on ``apb_pclk``)
+     - ``clk``
+     - 100
+     - 100
+
+Every minimum delay is 0. The scan ports are still in ``func``, so their budget
+only keeps their paths timed. In ``shift`` every port has 4 ns each way.
+
+.. list-table:: Timing exceptions of the top
+   :header-rows: 1
+
+   * - paths
+     - bound
+     - reason
+   * - ``rst_n`` to ``u_core_reset_sync``, ``apb_presetn`` to
+       ``u_apb_reset_sync``
+     - 909 ps, no hold check
+     - asynchronous inputs into two-flop synchronizers
+   * - into the first stage of the request, acknowledge, ready and busy
+       synchronizers
+     - 909 ps, no hold check
+     - levels that cross between ``clk`` and ``apb_pclk`` through two-flop
+       synchronizers
+   * - ``apb_pclk`` into the command field registers
+     - 909 ps, no hold check
+     - fields held stable from before the request until the acknowledge
+   * - ``clk`` into ``apb_prdata`` and ``apb_pslverr``
+     - 909 ps, no hold check
+     - response held stable from before the acknowledge until the request
+       falls
+
+Each bound is set with ``set_max_delay -ignore_clock_latency`` and the hold
+check is removed with ``set_false_path -hold`` on the same paths. There is no
+clock group and no other false path.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition input is registered at its pin and every output comes from a
+register, so a boundary path has one register at each end and the wire between
+them. On the top side that register is a repeater in a band. The request
+repeater for way 0 sits between ``u_part1`` and ``u_part2``, and the farthest
+lookup pin it drives is on ``u_part0``, about 250 um west and 12 um south of
+it. With buffered M4 and M6 wire at about 0.45 ps/um at SS, that takes about
+115 ps, and the repeater's clock-to-output about 60 ps. The response repeaters
+see the same distance in the other direction, and the update engine in the
+column reaches ``u_part0`` over about 500 um, or about 285 ps.
+
+The partition gives the top 650 ps of each cycle on every port, inputs and
+outputs alike, which covers the longest of these with about 360 ps to spare
+for the skew between the top's tree and the partition's, detours and derates.
+The partition keeps 909 - 27 - 650 = 232 ps for its own side of the pin. Its
+input registers need about 66 ps of setup at the pin (the SS view), and its
+slowest output leaves about 70 ps of slack at placement.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - ports
+     - ``func`` input and output delay
+     - ``shift`` input and output delay
+   * - ``tx_*``, ``rx_*``, ``rst_n``, ``scan_in``, ``scan_out``
+     - 650 ps
+     - 4 ns
+
+``rst_n`` of the partition is the top's synchronized reset, so it is timed as
+an ordinary input. The partition's views are written from its constraints
+without ``set_driving_cell``, because ``write_timing_model`` would add the
+driver's delay to every arc through the clock port, and each corner is
+written in a session of its own.
+
+Checks
+------
+
+.. list-table:: Flow checks
+   :header-rows: 1
+
+   * - check
+     - fails on
+   * - ``scripts/check_flow.tcl``
+     - an SDC name that matches nothing, an unconstrained endpoint or other
+       ``check_setup`` finding, a macro that is unfixed, outside the core, off
+       grid or overlapping, a ``check_placement`` error, a supply pin off its
+       net, a ``check_power_grid`` error
+   * - ``scripts/check_floorplan.tcl``
+     - utilization outside 53 +/- 1%, missing halos or hold-buffer strips,
+       macro orientation or column width, a pin on the wrong edge or above the
+       top layer, supply pins off their layer, the routing layer limit, a plain
+       flop, a scan flop whose SE is not on ``scan_en``, a chain that is open,
+       forks, crosses a domain or ends on a synchronizer's first stage
+   * - ``scripts/check_no_256x128.sh``
+     - the name ``fakeram_256x128`` in the platform copy, a netlist or a GDS
+
+Each check prints a line for every item and exits 1 on any failure. A missing
+database, SDC or file is a failure.
