@@ -19,6 +19,8 @@ module bhangra_vnm_tb;
     localparam SPILL_SET = 544;
     localparam KICK_SET = 560;
     localparam FAULT_SET = 576;
+    localparam LOG_SET = 896;
+    localparam PAIR_SET = 928;
 
     // Hash polynomials, identifier and reset seed
     localparam [31:0] POLY0 = 32'h1EDC6F41;
@@ -239,6 +241,8 @@ module bhangra_vnm_tb;
     integer reset_epoch;
     reg clearing;
     reg [3:0] ready_back;
+    integer act_edge;
+    integer ready_edges;
 
     // APB reset tracking
     integer apb_low_edges;
@@ -885,13 +889,15 @@ module bhangra_vnm_tb;
             core_low_edges = 0;
             core_high_edges = core_high_edges + 1;
         end
-        acts = !rst_n && core_low_edges == 3;
+        // Test mode bypasses the synchronizer, so the reset acts at the first edge
+        act_edge = test_mode ? 1 : 3;
+        acts = !rst_n && core_low_edges == act_edge;
         was_checking = checking;
         if (acts)
             checking = 1'b1;
 
         // Check that no port is ready once the reset acts
-        if (checking && !rst_n && core_low_edges >= 3 && req_ready_w != 4'h0) begin
+        if (checking && !rst_n && core_low_edges >= act_edge && req_ready_w != 4'h0) begin
             $display("ERROR %0t: req_ready %b at edge %0d after rst_n fell", $time, req_ready_w, core_low_edges);
             note_error;
         end
@@ -910,6 +916,7 @@ module bhangra_vnm_tb;
             end
             if (ready_back == 4'hF) begin
                 clearing = 1'b0;
+                ready_edges = core_high_edges;
                 if (!quiet)
                     $display("%0t: lookup ports ready %0d cycles after rst_n rose", $time, core_high_edges);
             end else if (core_high_edges > 400) begin
@@ -934,7 +941,7 @@ module bhangra_vnm_tb;
                     note_error;
                 end
             end
-            held[port] = was_checking && !(!rst_n && core_low_edges >= 3) && rsp_valid_w[port] && !rsp_ready[port];
+            held[port] = was_checking && !(!rst_n && core_low_edges >= act_edge) && rsp_valid_w[port] && !rsp_ready[port];
             held_hit[port] = rsp_hit_w[port];
             held_error[port] = rsp_error_w[port];
             held_drop[port] = rsp_drop_w[port];
@@ -2591,10 +2598,83 @@ module bhangra_vnm_tb;
                     $display("ERROR %0t: STASH_COUNT %0d after a clear", $time, stash_seen);
                     note_error;
                 end
+
+                phase("kick chain between banks 2 and 5 with no lookups in flight");
+                drain;
+                kick_between_banks(table_index);
+                traffic_all(100, 80, 20);
                 fill(table_index, 0, 8);
             end
             drain;
             check_counters;
+        end
+    endtask
+
+    // Pool index of the key that the bench placed in a slot, -1 when free
+    function integer owner_of;
+        input integer table_index;
+        input [10:0] place;
+        input integer slot;
+        begin
+            owner_of = owner[bucket_index(table_index, place) * 4 + slot];
+        end
+    endfunction
+
+    // Nine keys that share a way 0 bucket in bank 2 and a way 1 bucket in bank 5.
+    // With no lookup pending, each kick's write goes out while the read of the
+    // victim's other bucket is still in its partition.
+    task kick_between_banks;
+        input integer table_index;
+        integer index;
+        integer way;
+        integer kept;
+        integer gone;
+        reg [31:0] origin;
+        reg [10:0] place [0:1];
+        reg fits;
+        begin
+            find_kernel(table_index, 20'hFFFFF, 0);
+            fits = 1'b0;
+            while (!fits) begin
+                origin = $urandom & key_mask(table_index);
+                place[0] = place_of(table_index, 0, origin);
+                place[1] = place_of(table_index, 1, origin);
+                fits = place[0][9:8] == 2'd2 && place[1][9:8] == 2'd1
+                    && free_slots(table_index, place[0]) == 4'hF && free_slots(table_index, place[1]) == 4'hF;
+                for (index = 0; index < 9; index = index + 1)
+                    if (key_taken(table_index, origin ^ span_both(index)))
+                        fits = 1'b0;
+            end
+            for (index = 0; index < 9; index = index + 1)
+                pool_key[table_index * POOL + PAIR_SET + index] = origin ^ span_both(index);
+            for (index = 0; index < 8; index = index + 1)
+                table_insert(table_index, PAIR_SET + index, $urandom, 0, 0);
+            table_insert(table_index, PAIR_SET + 8, $urandom, 15, 15);
+            resync(table_index);
+
+            // Search the key of slot 0, then delete the key of slot 2, in each way
+            for (way = 0; way < 2; way = way + 1) begin
+                kept = owner_of(table_index, place[way], 0);
+                gone = owner_of(table_index, place[way], 2);
+                if (kept < 0 || gone < 0) begin
+                    $display("ERROR %0t: way %0d bucket %h not full after a kick chain", $time, way, place[way][7:0]);
+                    note_error;
+                end else begin
+                    table_search(table_index, kept);
+                    table_delete(table_index, gone);
+                end
+                poll_stash(table_index, 0);
+                resync(table_index);
+            end
+
+            // Look up all nine keys on both ports
+            list_clear;
+            for (index = 0; index < 9; index = index + 1) begin
+                list_add(table_index * 2, PAIR_SET + index, index % 3);
+                list_add(table_index * 2 + 1, PAIR_SET + 8 - index, index % 3);
+            end
+            run_lists(100);
+            table_clear(table_index);
         end
     endtask
 
@@ -2800,6 +2880,174 @@ module bhangra_vnm_tb;
         end
     endfunction
 
+    // Key already held by a bench list of its table
+    function key_taken;
+        input integer table_index;
+        input [31:0] key;
+        integer other;
+        begin
+            key_taken = 1'b0;
+            for (other = 0; other < POOL; other = other + 1)
+                if (pool_key[table_index * POOL + other] == key)
+                    key_taken = 1'b1;
+            for (other = 0; other < ABSENT; other = other + 1)
+                if (absent_key[table_index * ABSENT + other] == key)
+                    key_taken = 1'b1;
+        end
+    endfunction
+
+    function integer lowest_bad;
+        input [3:0] mask;
+        begin
+            lowest_bad = mask[0] ? 0 : mask[1] ? 1 : mask[2] ? 2 : 3;
+        end
+    endfunction
+
+    // Insert a key with two flipped bits and check the log of its first lookup
+    task log_one_error;
+        input integer table_index;
+        input integer index;
+        input integer way;
+        integer position;
+        integer other;
+        reg [10:0] place;
+        begin
+            position = $urandom % 64;
+            other = (position + 1 + $urandom % 63) % 64;
+            inject_write(inject_word(table_index, 1, position, 1, other));
+            table_insert(table_index, index, $urandom, 0, 0);
+            place = place_of(table_index, way, pool_key[table_index * POOL + index]);
+            lookups_of(table_index * 2 + $urandom % 2, index, 1);
+            if (!quiet)
+                $display("%0t: %0s: error in way %0d bank %0d bucket %h", $time, test_name, way, place[10:8], place[7:0]);
+            read_expect(REG_ERROR_LOG, log_word(table_index, place, lowest_bad(bad_mask[bucket_index(table_index, place)])),
+                        32'hFFFFFFFF);
+            reg_write(REG_ERROR_LOG, 32'h0);
+        end
+    endtask
+
+    // Key of a new bench entry at a given place, found by trial
+    reg [31:0] trial_key;
+    reg trial_found;
+
+    task find_way0_key;
+        input integer table_index;
+        input [10:0] target;
+        integer tries;
+        reg [10:0] place1;
+        begin
+            trial_found = 1'b0;
+            tries = 0;
+            while (!trial_found && tries < 200000) begin
+                trial_key = $urandom & key_mask(table_index);
+                if (place_of(table_index, 0, trial_key) == target) begin
+                    place1 = place_of(table_index, 1, trial_key);
+                    if (bad_mask[bucket_index(table_index, place1)] == 4'h0 && free_slots(table_index, target) != 4'h0
+                        && !key_taken(table_index, trial_key))
+                        trial_found = 1'b1;
+                end
+                tries = tries + 1;
+            end
+        end
+    endtask
+
+    // Same way 0 bucket as origin, given way 1 place
+    task find_way1_key;
+        input integer table_index;
+        input [31:0] origin;
+        input [10:0] target;
+        integer tries;
+        begin
+            trial_found = 1'b0;
+            tries = 0;
+            while (!trial_found && tries < 200000) begin
+                trial_key = origin ^ span_way0($urandom);
+                if (place_of(table_index, 1, trial_key) == target && !key_taken(table_index, trial_key))
+                    trial_found = 1'b1;
+                tries = tries + 1;
+            end
+        end
+    endtask
+
+    // Errors in every bank of one table, at a random bucket and at its complement,
+    // so that every bucket bit of every bank is logged as 0 and as 1
+    task error_log_sweep;
+        input integer table_index;
+        integer bank;
+        integer pattern;
+        integer index;
+        reg [31:0] origin;
+        reg [10:0] full_place;
+        reg [10:0] target;
+        reg [7:0] bucket;
+        begin
+            table_clear(table_index);
+            reg_write(REG_ERROR_LOG, 32'h0);
+            find_kernel(table_index, 20'h003FF, 1);
+
+            // Fill one way 0 bucket, so that keys that share it go to way 1
+            origin = $urandom & key_mask(table_index);
+            full_place = place_of(table_index, 0, origin);
+            for (index = 0; index < 4; index = index + 1) begin
+                trial_key = origin ^ span_way0($urandom);
+                while (key_taken(table_index, trial_key))
+                    trial_key = origin ^ span_way0($urandom);
+                pool_key[table_index * POOL + LOG_SET + index] = trial_key;
+                table_insert(table_index, LOG_SET + index, $urandom, 0, 0);
+            end
+
+            // Log an error in each way 1 bank
+            index = 4;
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                bucket = $urandom;
+                for (pattern = 0; pattern < 2; pattern = pattern + 1) begin
+                    target = {1'b1, bank[1:0], pattern ? ~bucket : bucket};
+                    find_way1_key(table_index, origin, target);
+                    if (!trial_found) begin
+                        $display("ERROR %0t: no bench key found for way 1 bank %0d bucket %h", $time, bank, target[7:0]);
+                        note_error;
+                    end else begin
+                        pool_key[table_index * POOL + LOG_SET + index] = trial_key;
+                        log_one_error(table_index, LOG_SET + index, 1);
+                    end
+                    index = index + 1;
+                end
+            end
+
+            // Log an error in each way 0 bank, away from the full bucket
+            for (bank = 0; bank < 4; bank = bank + 1) begin
+                bucket = $urandom;
+                while ({1'b0, bank[1:0], bucket} == full_place || {1'b0, bank[1:0], ~bucket} == full_place)
+                    bucket = $urandom;
+                for (pattern = 0; pattern < 2; pattern = pattern + 1) begin
+                    target = {1'b0, bank[1:0], pattern ? ~bucket : bucket};
+                    find_way0_key(table_index, target);
+                    if (!trial_found) begin
+                        $display("ERROR %0t: no bench key found for way 0 bank %0d bucket %h", $time, bank, target[7:0]);
+                        note_error;
+                    end else begin
+                        pool_key[table_index * POOL + LOG_SET + index] = trial_key;
+                        log_one_error(table_index, LOG_SET + index, 0);
+                    end
+                    index = index + 1;
+                end
+            end
+        end
+    endtask
+
+    // Results with and without errors on both ports of a table, with rsp_ready often low
+    task errors_under_stalls;
+        input integer table_index;
+        integer index;
+        integer port;
+        begin
+            list_clear;
+            for (port = table_index * 2; port < table_index * 2 + 2; port = port + 1)
+                for (index = 0; index < 48; index = index + 1)
+                    list_add(port, (index % 3 == 2) ? LOG_SET + $urandom % 4 : LOG_SET + 4 + $urandom % 16, index % 3);
+            run_lists(30);
+        end
+    endtask
 
     task test_errors;
         integer table_index;
@@ -2902,6 +3150,12 @@ module bhangra_vnm_tb;
                 end
                 run_lists(100);
                 resync(table_index);
+
+                phase("a logged error in every bank, at complementary buckets");
+                error_log_sweep(table_index);
+
+                phase("uncorrectable results under back-pressure");
+                errors_under_stalls(table_index);
 
                 phase("counter clear");
                 counter_clear;
@@ -3349,6 +3603,91 @@ module bhangra_vnm_tb;
             repeat (200) @(posedge clk);
             drain;
             check_counters;
+            resets_test_mode;
+        end
+    endtask
+
+    // Check that the clear ends two cycles sooner without the synchronizer
+    task check_test_mode_return;
+        input integer functional_edges;
+        begin
+            $display("%0t: lookup ports ready %0d cycles after rst_n rose in test mode, %0d in functional mode",
+                     $time, ready_edges, functional_edges);
+            if (ready_edges != functional_edges - 2) begin
+                $display("ERROR %0t: ports ready %0d cycles after a test-mode reset, expected %0d", $time,
+                         ready_edges, functional_edges - 2);
+                note_error;
+            end
+        end
+    endtask
+
+    // Core resets with the synchronizers bypassed, as a tester applies them
+    task resets_test_mode;
+        integer functional_edges;
+        integer index;
+        begin
+            phase("core reset in test mode, in traffic");
+            functional_edges = ready_edges;
+            if (functional_edges <= 256) begin
+                $display("ERROR %0t: no functional reset to compare the test-mode reset with", $time);
+                note_error;
+            end
+            use_range(0, 0, 24);
+            use_range(1, 0, 24);
+            traffic_all(100, 60, 20);
+            fill(0, 0, 8);
+            fill(1, 0, 8);
+            @(posedge clk);
+            #(clk_fraction(0));
+            test_mode = 1'b1;
+            repeat (100 + $urandom % 100) @(posedge clk);
+            @(posedge clk);
+            #(clk_fraction(0));
+            rst_n = 1'b0;
+            repeat (5) @(posedge apb_pclk);
+            expect_error(1'b0, REG_CTRL, 1'b1);
+            @(posedge clk);
+            #(clk_fraction(0));
+            rst_n = 1'b1;
+            repeat (4) @(posedge clk);
+            wait_core_ready;
+            drain;
+
+            check_test_mode_return(functional_edges);
+            check_reset_values;
+
+            phase("lookups and commands after the test-mode reset");
+            traffic_all(100, 70, 20);
+            fill(0, 0, 8);
+            fill(1, 0, 8);
+            for (index = 0; index < 4; index = index + 1) begin
+                table_search(0, index);
+                table_search(1, index);
+            end
+            table_delete(0, 2);
+            table_delete(1, 5);
+            repeat (200) @(posedge clk);
+
+            phase("core reset of minimum length in test mode");
+            traffic_all(100, 50, 20);
+            repeat (50 + $urandom % 100) @(posedge clk);
+            core_reset_pulse(8);
+            repeat (4) @(posedge clk);
+            wait_core_ready;
+            drain;
+            check_test_mode_return(functional_edges);
+            check_reset_values;
+            traffic_all(100, 80, 20);
+            fill(0, 0, 4);
+            fill(1, 0, 4);
+            repeat (200) @(posedge clk);
+            drain;
+            check_counters;
+
+            // Leave test mode while the reset is high on both sides of the multiplexer
+            @(posedge clk);
+            #(clk_fraction(0));
+            test_mode = 1'b0;
         end
     endtask
 
@@ -3844,6 +4183,8 @@ module bhangra_vnm_tb;
         skip_results = 1'b0;
         core_low_edges = 0;
         core_high_edges = 0;
+        act_edge = 3;
+        ready_edges = 0;
         reset_epoch = 0;
         clearing = 1'b0;
         ready_back = 4'h0;
