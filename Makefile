@@ -81,7 +81,7 @@ $(FLOW_BUILD)/%/synth.v: $(FLOW_BUILD)/%/synth.stamp
 PARTITION_SETUP := flow/common/setup.tcl flow/vnm_partition/setup.tcl $(PLATFORM)/ready
 PARTITION_SDC := constraints/vnm_partition.func.sdc
 
-partition: $(PARTITION)/place.odb
+partition: $(PARTITION)/place.odb $(PARTITION)/placed.png
 
 $(PARTITION)/floorplan.stamp: $(PARTITION)/synth.v $(PARTITION_SETUP) flow/vnm_partition/floorplan.tcl flow/common/scan.tcl
 $(PARTITION)/pdn.stamp: $(PARTITION)/floorplan.odb $(PARTITION_SETUP) flow/vnm_partition/pdn.tcl
@@ -90,6 +90,11 @@ $(PARTITION)/place.stamp: $(PARTITION)/pins.odb $(PARTITION_SETUP) $(PARTITION_S
 
 $(PARTITION)/%.odb: $(PARTITION)/%.stamp
 	$(call openroad_stage,vnm_partition,$*)
+
+# Draw a placed level in a session of its own
+$(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/place.odb flow/common/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init flow/common/image.tcl 2>&1 \
+	  | { grep -E "^(flow|Error|\[ERROR)" || true; }
 
 # Partition views, one corner a session
 CORNERS := SS TT FF
@@ -113,7 +118,7 @@ $(PARTITION)/views/vnm_partition.lef: $(PARTITION)/views/vnm_partition_SS.lib
 TOP_SETUP := flow/common/setup.tcl flow/bhangra_vnm/setup.tcl $(PLATFORM)/ready $(PARTITION_VIEWS) $(PARTITION)/views/vnm_partition.lef
 TOP_SDC := constraints/bhangra_vnm.func.sdc
 
-top: $(TOP)/place.odb
+top: $(TOP)/place.odb $(TOP)/placed.png
 
 $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SETUP) flow/bhangra_vnm/floorplan.tcl flow/common/scan.tcl
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb $(TOP_SETUP) flow/bhangra_vnm/pdn.tcl

@@ -71,6 +71,10 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 
+# Give both resets an arrival at the clock edge, so that their bounds below are timed
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
+
 # rst_n is asynchronous and enters a two-flop synchronizer, so only the wire
 # to the first stage is bounded, to one core cycle
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.stage1*/D}]

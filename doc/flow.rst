@@ -116,7 +116,8 @@ its cells on one version of the RTL), while the partition stays near 20%. Each `
    * - ``place_checks.txt``
      - the output of ``check_setup``, empty when clean
    * - ``placed.png``
-     - the placed level, without its supply straps
+     - the placed level without its supply straps, drawn by
+       ``flow/common/image.tcl`` in a session of its own
 
 Scan
 ----
@@ -217,7 +218,9 @@ only keeps their paths timed. In ``shift`` every port has 4 ns each way.
 
 Each bound is set with ``set_max_delay -ignore_clock_latency`` and the hold
 check is removed with ``set_false_path -hold`` on the same paths. There is no
-clock group and no other false path.
+clock group and no other false path. Both resets get an input delay of 0 at
+their own clock, because OpenSTA leaves a path from a port without an arrival
+unconstrained, bound or not.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -279,3 +282,57 @@ Checks
 
 Each check prints a line for every item and exits 1 on any failure. A missing
 database, SDC or file is a failure.
+
+Results at placement
+--------------------
+
+The figures below come from the ``place`` stage of each level, at the SS
+corner in ``func`` with ideal clocks, the derates and the uncertainty. Paths
+through the macros rest on their typical view and are estimates.
+
+.. list-table:: Placed levels
+   :header-rows: 1
+
+   * - figure
+     - ``vnm_partition``
+     - ``bhangra_vnm``
+   * - synthesized cells (flops)
+     - 12,050 (3,903)
+     - 44,525 (10,466)
+   * - placed standard cells
+     - 15,342
+     - 55,947
+   * - WNS, TNS (ps)
+     - 0, 0
+     - -555, -46,238
+   * - worst setup slack (ps)
+     - +68
+     - -555
+   * - slew violations
+     - 0
+     - 221
+   * - utilization
+     - 52.98%
+     - not a target
+   * - SLVT share
+     - 13.0%
+     - 24.9%
+   * - ``place`` stage at 4 threads
+     - 76 s
+     - 35 min
+
+The top misses its period on three kinds of path. The synchronized core reset
+leaves ``u_core_reset_sync`` as one flop for the whole strip, and reaches the
+far reorder buffer, issue and credit registers up to 555 ps late. Paths within
+``u_control`` (the update engine and the registers) account for 192 failing
+endpoints. The result error flags of the far partitions reach the error log
+registers in ``u_control.u_registers`` up to 493 ps late. ``place_paths.txt``
+has the details.
+
+Not yet done
+~~~~~~~~~~~~
+
+The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
+clock gates pass no rising edge in OpenSTA, so the registers behind them read
+as unclocked there. Clock tree, routing and the checks of the routed levels
+are not part of these stages.

@@ -45,7 +45,7 @@ check {[llength $unmatched] == 0} "every SDC name matches something ([lrange $un
 # Check that every endpoint is constrained
 estimate_parasitics -placement
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 check {$setup_report eq ""} "check_setup is clean"
 if {$setup_report ne ""} {

@@ -8,8 +8,9 @@ read_verilog $build_dir/synth.v
 link_design $design
 
 # Size the strip: two 25 um bands around the partition row, and a 50 um
-# column between partitions 3 and 4. The channels are 4.2 um so that they
-# stay at 4 um or more once place_macro has put each partition on track.
+# column between partitions 3 and 4. The channels are 4.2 um and the core has
+# two spare sites, so that the channels stay at 4 um or more and the last
+# partition stays inside the core once place_macro has put each on track.
 set partition [[ord::get_db] findMaster vnm_partition]
 set partition_width [expr {[$partition getWidth] / 1000.0}]
 set partition_height [expr {[$partition getHeight] / 1000.0}]
@@ -19,7 +20,7 @@ set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
 set band_rows 93
-set core_width [expr {8 * $partition_width + 6 * $channel + $column_width}]
+set core_width [expr {8 * $partition_width + 6 * $channel + $column_width + 2 * $site_width}]
 set core_height [expr {$partition_height + 2 * $band_rows * $row_height}]
 set die_width [expr {ceil($core_width / $site_width) * $site_width + 2 * $core_margin}]
 set die_height [expr {ceil($core_height / $row_height) * $row_height + 2 * $core_margin}]

@@ -23,10 +23,10 @@ proc report_stage {stage} {
     set paths $build_dir/${stage}_paths.txt
     sta::redirect_file_begin $paths
     puts "Ten worst setup paths, $stage, corner SS, ideal clocks\n"
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap fanout input_pins} -format full_clock_expanded -digits 1
     puts "\nTen worst setup paths between registers\n"
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
         -from [all_registers -clock_pins] -to [all_registers -data_pins] \
         -fields {slew cap fanout input_pins} -format full_clock_expanded -digits 1
     sta::redirect_file_end
@@ -74,19 +74,4 @@ proc report_stage {stage} {
         puts "flow: $line"
     }
     close $handle
-}
-
-# Draw the placed level. The supply straps hide the cells, and display
-# controls need the GUI, so they are dropped from this session before drawing.
-proc save_layout_image {stage} {
-    global build_dir
-    set block [ord::get_db_block]
-    foreach net {VDD VSS} {
-        foreach wire [[$block findNet $net] getSWires] {
-            odb::dbSWire_destroy $wire
-        }
-    }
-    set width [expr {[[$block getDieArea] dx] / 1000.0}]
-    save_image -resolution [expr {max(0.1, $width / 4000.0)}] $build_dir/${stage}d.png
-    puts "flow: wrote $build_dir/${stage}d.png"
 }

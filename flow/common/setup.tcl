@@ -66,9 +66,14 @@ proc read_stage {stage} {
     set_stage_rules
 }
 
-# Save the database of this stage
+# Save the database of this stage, which must still hold its power grid
 proc write_stage {stage} {
     global build_dir
+    set block [ord::get_db_block]
+    set vdd [$block findNet VDD]
+    if {$stage ni {floorplan} && ($vdd eq "NULL" || [llength [$vdd getSWires]] == 0)} {
+        error "the power grid is missing before writing $stage"
+    }
     write_db $build_dir/$stage.odb
     puts "flow: wrote $build_dir/$stage.odb"
 }

@@ -59,4 +59,3 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_stage place
 write_stage place
-save_layout_image place
