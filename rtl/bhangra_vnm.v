@@ -92,6 +92,56 @@ module bhangra_vnm (
     wire core_rst_n = test_mode ? rst_n : core_reset_synced;
     wire apb_rst_n = test_mode ? apb_presetn : apb_reset_synced;
 
+    // Repeat the core reset once for each unit away from the ports. One flop
+    // cannot reach every register along the strip in a cycle. The port inputs
+    // and results keep the synchronizer's output, so that ready and valid
+    // still fall at the edge at which the core reset acts.
+    reg local_reset_n_issue_tx0;
+    reg local_reset_n_issue_tx1;
+    reg local_reset_n_issue_rx0;
+    reg local_reset_n_issue_rx1;
+    reg local_reset_n_rob_tx0;
+    reg local_reset_n_rob_tx1;
+    reg local_reset_n_rob_rx0;
+    reg local_reset_n_rob_rx1;
+    reg local_reset_n_tx_request;
+    reg local_reset_n_tx_response;
+    reg local_reset_n_rx_request;
+    reg local_reset_n_rx_response;
+    reg local_reset_n_part0;
+    reg local_reset_n_part1;
+    reg local_reset_n_part2;
+    reg local_reset_n_part3;
+    reg local_reset_n_part4;
+    reg local_reset_n_part5;
+    reg local_reset_n_part6;
+    reg local_reset_n_part7;
+    reg local_reset_n_control;
+
+    always @(posedge clk) begin
+        local_reset_n_issue_tx0 <= core_rst_n;
+        local_reset_n_issue_tx1 <= core_rst_n;
+        local_reset_n_issue_rx0 <= core_rst_n;
+        local_reset_n_issue_rx1 <= core_rst_n;
+        local_reset_n_rob_tx0 <= core_rst_n;
+        local_reset_n_rob_tx1 <= core_rst_n;
+        local_reset_n_rob_rx0 <= core_rst_n;
+        local_reset_n_rob_rx1 <= core_rst_n;
+        local_reset_n_tx_request <= core_rst_n;
+        local_reset_n_tx_response <= core_rst_n;
+        local_reset_n_rx_request <= core_rst_n;
+        local_reset_n_rx_response <= core_rst_n;
+        local_reset_n_part0 <= core_rst_n;
+        local_reset_n_part1 <= core_rst_n;
+        local_reset_n_part2 <= core_rst_n;
+        local_reset_n_part3 <= core_rst_n;
+        local_reset_n_part4 <= core_rst_n;
+        local_reset_n_part5 <= core_rst_n;
+        local_reset_n_part6 <= core_rst_n;
+        local_reset_n_part7 <= core_rst_n;
+        local_reset_n_control <= core_rst_n;
+    end
+
     // Control block
     wire         core_ready;
     wire [31:0]  seed_tx0;
@@ -158,7 +208,7 @@ module bhangra_vnm (
 
     vnm_control u_control (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_control),
         .apb_pclk              (apb_pclk),
         .apb_rst_n             (apb_rst_n),
         .scan_en               (scan_en),
@@ -381,7 +431,7 @@ module bhangra_vnm (
         .BANK_QUEUE_DEPTH (BANK_QUEUE_DEPTH)
     ) u_tx0_issue (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (local_reset_n_issue_tx0),
         .hashed_valid      (tx0_hashed_valid),
         .hashed_key        (tx0_hashed_key),
         .hashed_bank0      (tx0_hashed_bank0),
@@ -411,7 +461,7 @@ module bhangra_vnm (
         .DEPTH         (REORDER_DEPTH)
     ) u_tx0_rob (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (local_reset_n_rob_tx0),
         .scan_en          (scan_en),
         .allocate         (tx0_issue_accept),
         .allocate_context (tx0_hashed_context),
@@ -512,7 +562,7 @@ module bhangra_vnm (
         .BANK_QUEUE_DEPTH (BANK_QUEUE_DEPTH)
     ) u_tx1_issue (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (local_reset_n_issue_tx1),
         .hashed_valid      (tx1_hashed_valid),
         .hashed_key        (tx1_hashed_key),
         .hashed_bank0      (tx1_hashed_bank0),
@@ -542,7 +592,7 @@ module bhangra_vnm (
         .DEPTH         (REORDER_DEPTH)
     ) u_tx1_rob (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (local_reset_n_rob_tx1),
         .scan_en          (scan_en),
         .allocate         (tx1_issue_accept),
         .allocate_context (tx1_hashed_context),
@@ -643,7 +693,7 @@ module bhangra_vnm (
         .BANK_QUEUE_DEPTH (BANK_QUEUE_DEPTH)
     ) u_rx0_issue (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (local_reset_n_issue_rx0),
         .hashed_valid      (rx0_hashed_valid),
         .hashed_key        (rx0_hashed_key),
         .hashed_bank0      (rx0_hashed_bank0),
@@ -673,7 +723,7 @@ module bhangra_vnm (
         .DEPTH         (REORDER_DEPTH)
     ) u_rx0_rob (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (local_reset_n_rob_rx0),
         .scan_en          (scan_en),
         .allocate         (rx0_issue_accept),
         .allocate_context (rx0_hashed_context),
@@ -773,7 +823,7 @@ module bhangra_vnm (
         .BANK_QUEUE_DEPTH (BANK_QUEUE_DEPTH)
     ) u_rx1_issue (
         .clk               (clk),
-        .rst_n             (core_rst_n),
+        .rst_n             (local_reset_n_issue_rx1),
         .hashed_valid      (rx1_hashed_valid),
         .hashed_key        (rx1_hashed_key),
         .hashed_bank0      (rx1_hashed_bank0),
@@ -803,7 +853,7 @@ module bhangra_vnm (
         .DEPTH         (REORDER_DEPTH)
     ) u_rx1_rob (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (local_reset_n_rob_rx1),
         .scan_en          (scan_en),
         .allocate         (rx1_issue_accept),
         .allocate_context (rx1_hashed_context),
@@ -853,7 +903,7 @@ module bhangra_vnm (
         .KEY_WIDTH (32)
     ) u_tx_request_xbar (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (local_reset_n_tx_request),
         .lookup0_valid   (tx0_request_valid),
         .lookup0_key     (tx0_request_key),
         .lookup0_tag     (tx0_request_tag),
@@ -892,7 +942,7 @@ module bhangra_vnm (
         .VALUE_WIDTH (24)
     ) u_tx_response_xbar (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (local_reset_n_tx_response),
         .rsp_valid          (part_tx_rsp_valid),
         .rsp_port           (part_tx_rsp_port),
         .rsp_tag            (part_tx_rsp_tag),
@@ -942,7 +992,7 @@ module bhangra_vnm (
         .KEY_WIDTH (24)
     ) u_rx_request_xbar (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (local_reset_n_rx_request),
         .lookup0_valid   (rx0_request_valid),
         .lookup0_key     (rx0_request_key),
         .lookup0_tag     (rx0_request_tag),
@@ -981,7 +1031,7 @@ module bhangra_vnm (
         .VALUE_WIDTH (32)
     ) u_rx_response_xbar (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (local_reset_n_rx_response),
         .rsp_valid          (part_rx_rsp_valid),
         .rsp_port           (part_rx_rsp_port),
         .rsp_tag            (part_rx_rsp_tag),
@@ -1030,7 +1080,7 @@ module bhangra_vnm (
 
     vnm_partition u_part0 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part0),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[1:0]),
@@ -1109,7 +1159,7 @@ module bhangra_vnm (
 
     vnm_partition u_part1 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part1),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[3:2]),
@@ -1188,7 +1238,7 @@ module bhangra_vnm (
 
     vnm_partition u_part2 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part2),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[5:4]),
@@ -1267,7 +1317,7 @@ module bhangra_vnm (
 
     vnm_partition u_part3 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part3),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[7:6]),
@@ -1346,7 +1396,7 @@ module bhangra_vnm (
 
     vnm_partition u_part4 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part4),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[9:8]),
@@ -1425,7 +1475,7 @@ module bhangra_vnm (
 
     vnm_partition u_part5 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part5),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[11:10]),
@@ -1504,7 +1554,7 @@ module bhangra_vnm (
 
     vnm_partition u_part6 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part6),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[13:12]),
@@ -1583,7 +1633,7 @@ module bhangra_vnm (
 
     vnm_partition u_part7 (
         .clk                   (clk),
-        .rst_n                 (core_rst_n),
+        .rst_n                 (local_reset_n_part7),
         .scan_en               (scan_en),
         .test_mode             (test_mode),
         .scan_in               (scan_in[15:14]),

@@ -87,6 +87,34 @@ module vnm_control #(
     input  wire [7:0]   rx_upd_rsp_corrected
 );
 
+    // Register the error-log candidates where they enter. They come from
+    // the response repeaters along the strip, and the log can take them a
+    // cycle later.
+    reg          tx_error_valid_q;
+    reg  [2:0]   tx_error_bank_q;
+    reg  [7:0]   tx_error_bucket_q;
+    reg  [1:0]   tx_error_slot_q;
+    reg          rx_error_valid_q;
+    reg  [2:0]   rx_error_bank_q;
+    reg  [7:0]   rx_error_bucket_q;
+    reg  [1:0]   rx_error_slot_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tx_error_valid_q <= 1'b0;
+            rx_error_valid_q <= 1'b0;
+        end else begin
+            tx_error_valid_q <= tx_error_valid;
+            rx_error_valid_q <= rx_error_valid;
+        end
+        tx_error_bank_q <= tx_error_bank;
+        tx_error_bucket_q <= tx_error_bucket;
+        tx_error_slot_q <= tx_error_slot;
+        rx_error_bank_q <= rx_error_bank;
+        rx_error_bucket_q <= rx_error_bucket;
+        rx_error_slot_q <= rx_error_slot;
+    end
+
     wire         request;
     wire         request_write;
     wire [4:0]   request_index;
@@ -235,14 +263,14 @@ module vnm_control #(
         .rx_stash_valid  (rx_stash_valid),
         .counts          (counts),
         .counter_clear   (counter_clear),
-        .tx_error_valid  (tx_error_valid),
-        .tx_error_bank   (tx_error_bank),
-        .tx_error_bucket (tx_error_bucket),
-        .tx_error_slot   (tx_error_slot),
-        .rx_error_valid  (rx_error_valid),
-        .rx_error_bank   (rx_error_bank),
-        .rx_error_bucket (rx_error_bucket),
-        .rx_error_slot   (rx_error_slot)
+        .tx_error_valid  (tx_error_valid_q),
+        .tx_error_bank   (tx_error_bank_q),
+        .tx_error_bucket (tx_error_bucket_q),
+        .tx_error_slot   (tx_error_slot_q),
+        .rx_error_valid  (rx_error_valid_q),
+        .rx_error_bank   (rx_error_bank_q),
+        .rx_error_bucket (rx_error_bucket_q),
+        .rx_error_slot   (rx_error_slot_q)
     );
 
     // Update and relocation engine

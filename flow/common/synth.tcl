@@ -41,6 +41,11 @@ foreach box $::env(BLACK_BOXES) {
 }
 hierarchy -check -top $design
 
+# Keep the core reset repeaters apart. They all load the same value, and
+# merged into one flop they would again drive every unit along the strip.
+yosys proc
+setattr -set keep 1 w:local_reset_n_* {%ci1:+$dff[Q]}
+
 # Run the coarse steps by module
 synth -top $design -run begin:fine
 tee -o $out_dir/synth_modules.txt stat
