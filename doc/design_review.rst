@@ -119,8 +119,9 @@ named. DR-18 came from a second reading of the plan.
      - The key leaves the reorder buffer, the column is 50 um wide, and the
        top's estimate is raised to about 28,000 cells until the first
        synthesis replaces it.
-     - First synthesis cell count of each level; placed density of the
-       column
+     - First synthesis cell count of each level (partition 12,050, top
+       44,525 at a depth of 12); placed top run T3, in which the column's
+       logic spreads into the bands
    * - DR-14
      - A balanced top clock tree seemed to consume the TX output budget.
      - medium

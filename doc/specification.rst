@@ -36,7 +36,7 @@ Names
      - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]`` at
        the top, ``scan_in[1:0]`` and ``scan_out[1:0]`` on a partition
    * - sizing parameter
-     - ``BANK_QUEUE_DEPTH``, 8 by default, 6 to 12 accepted
+     - ``BANK_QUEUE_DEPTH``, 12 (6 to 12 accepted)
 
 Tables
 ------
@@ -262,7 +262,41 @@ The outline is set from the first synthesis so that each partition reaches 53%
 utilization (standard cells, taps and macros over the core, fill and decap
 excluded). The eight macros take 8 x 688 = 5,504 um2. The floorplan document
 (``doc/floorplan.rst``) gives the measured cell area and the outline that
-follows from it.
+follows from it: 123.0 by 129.6 um for the partition, and a strip of 1,061.5
+by 182.0 um.
+
+Sizes
+-----
+
+The plan estimated 22,000 instances per partition and 18,000 at the top. The
+first synthesis replaced those estimates. A partition had 10,776 cells at a
+``BANK_QUEUE_DEPTH`` of 8, so the depth was set to 12, the top of the accepted
+range, which comes nearest the plan. The planned sizes are now these.
+
+.. list-table:: Synthesized sizes at a depth of 12
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - placed instances
+   * - ``vnm_partition``
+     - 12,050
+     - 3,903
+     - 56
+     - 15,342
+   * - ``bhangra_vnm``, own logic
+     - 44,525
+     - 10,466
+     - 228
+     - 55,947
+
+The top is larger than planned, mostly in the reorder buffers and their
+eight-way result writes, and stays within the size check's 1.5 times the
+specification's figure. The top's logic does not fit the 50 um column at 60%
+density, so the placer spreads the column's logic into the bands near the
+center.
 
 Clocks, power and budgets
 -------------------------
