@@ -27,7 +27,22 @@ load_ff = 5
 
 [files]
 synth = "build/flow/vnm_partition/synth.v"
-odb = "build/flow/vnm_partition/place.odb"
+odb = "build/flow/vnm_partition/final.odb"
+gds = "build/flow/vnm_partition/final.gds"
+
+# scan flops and both chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches two chains after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# test_mode is part of the partition's scan port set, but the partition has no
+# reset synchronizer to bypass: rst_n comes already synchronized from the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the interface gives every partition a test_mode pin, and only the top's reset synchronizers read it"
 
 [[mode]]
 name = "func"

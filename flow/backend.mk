@@ -1,0 +1,49 @@
+# Partition back end: clock tree, routing, fill and GDS
+
+.PHONY: partition-cts partition-route partition-final partition-gds
+
+BACKEND_COMMON := $(PARTITION_SETUP) $(PARTITION_SDC) flow/common/corners.tcl flow/common/backend_report.tcl
+
+# Detailed routing runs on its own pinned thread count, so that a rerun repeats
+ROUTE_THREADS ?= 8
+
+partition-cts: $(PARTITION)/cts.odb
+partition-route: $(PARTITION)/droute.odb
+partition-final: $(PARTITION)/final.gds $(PARTITION)/final.png
+
+$(PARTITION)/cts.stamp: $(PARTITION)/place.odb $(BACKEND_COMMON) flow/vnm_partition/cts.tcl
+$(PARTITION)/groute.stamp: $(PARTITION)/cts.odb $(BACKEND_COMMON) flow/vnm_partition/groute.tcl
+$(PARTITION)/droute.stamp: $(PARTITION)/groute.odb $(BACKEND_COMMON) flow/vnm_partition/droute.tcl
+$(PARTITION)/final.stamp: $(PARTITION)/droute.odb $(BACKEND_COMMON) flow/vnm_partition/final.tcl
+
+$(PARTITION)/droute.odb: THREADS := $(ROUTE_THREADS)
+
+
+# Draw the routed partition
+$(PARTITION)/final.png: $(PARTITION)/final.odb flow/common/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init flow/common/image.tcl 2>&1 | tee $(PARTITION)/final_image.log \
+	  | { grep --line-buffered -E "^(flow|Error|\[ERROR)" || true; }
+
+# Stream the GDS: KLayout reads the DEF through the kit's LEFs and merges the
+# cells' layouts from the platform copy. The fakeram macros have no layout in
+# the kit and stay empty cells.
+KLAYOUT_GDS := $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x64.lef
+
+$(PARTITION)/klayout.lyt: $(PLATFORM)/ready
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(PARTITION)
+
+# The final stage writes final.def beside final.odb, so the GDS follows the database
+$(PARTITION)/final.gds: $(PARTITION)/final.odb $(PARTITION)/klayout.lyt
+	@echo "flow: vnm_partition gds started $$(date +%T)"
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=vnm_partition \
+	  -rd in_def=$(PARTITION)/final.def -rd in_files="$(KLAYOUT_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(PARTITION)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PARTITION)/gds.log
+	scripts/check_no_256x128.sh $@
+	@echo "flow: vnm_partition gds finished $$(date +%T)"
+
+partition-gds: $(PARTITION)/final.gds
