@@ -1,0 +1,135 @@
+Run record
+==========
+
+This folder records the runs of both levels: the partition
+(``vnm_partition``, runs P) and the top (``bhangra_vnm``, runs T). Each run
+that decided something has a page of its own, and the table below gives its
+figures. Setup figures are at SS and hold figures at FF, from the flow's own
+reports unless the stage says sign-off. Placement figures are taken with ideal
+clocks. The commit column gives the commit whose RTL and scripts the run
+used, or the first commit that holds its scripts where they were changed
+while it ran.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC count
+     - area, utilization
+     - commit
+   * - P0
+     - vnm_partition
+     - place (123.0 x 129.6 um)
+     - 0 (worst +68.1)
+     - 0
+     - +9.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 2,538.6 um2 of cells, 52.98%
+     - 787846f
+   * - `P1 <P1-macro-clock.rst>`_
+     - vnm_partition
+     - cts, stopped in hold repair (RSZ-0060)
+     - 0 before hold repair
+     - 0
+     - -18.2
+     - not routed
+     - not routed
+     - +4.3% in repair
+     - a08d237
+   * - `P2 <P2-tree-and-global-route.rst>`_
+     - vnm_partition
+     - groute
+     - +2.1
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 3,111.1 um2 of cells, 56.70%
+     - a08d237
+   * - `P3 <P3-fill-flavours.rst>`_
+     - vnm_partition
+     - droute, stopped in fill (DPL-0050)
+     - as P2
+     - as P2
+     - as P2
+     - 0
+     - 0 (router)
+     - 56.70%
+     - a08d237
+   * - `P4 <P4-first-signoff.rst>`_
+     - vnm_partition
+     - sign-off, FAIL (slack, record)
+     - +8.2 (sign-off)
+     - 0
+     - -1.0 (sign-off, FF)
+     - 0
+     - 0 (13,540 stock markers)
+     - 3,037.3 um2 of cells, 56.70%
+     - a08d237
+   * - `P5 <P5-hold-margin.rst>`_
+     - vnm_partition
+     - sign-off, FAIL (record; drc and lvs on a stale GDS, then PASS alone on the new GDS)
+     - +6.1 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 (13,771 stock markers)
+     - 3,072.9 um2 of cells, 56.93%
+     - a08d237
+   * - `P6 <P6-signoff-pass.rst>`_
+     - vnm_partition
+     - sign-off, PASS
+     - +6.1 (sign-off)
+     - 0
+     - +1.4 (sign-off, FF)
+     - 0
+     - 0 (13,771 stock markers)
+     - 3,072.9 um2 of cells, 56.93%
+     - a08d237
+   * - `T1 <T1-first-top-placement.rst>`_
+     - bhangra_vnm
+     - place
+     - -2,026.7
+     - -311,699.8
+     - not reported
+     - not routed
+     - not routed
+     - 59,351 cells, 9,414.5 um2
+     - 59152e2
+   * - T2
+     - bhangra_vnm
+     - place
+     - -564.7
+     - -73,168.6
+     - +13.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 55,867 cells, 9,841.4 um2
+     - 787846f
+   * - `T3 <T3-core-reset.rst>`_
+     - bhangra_vnm
+     - place (1,061.5 x 182.0 um)
+     - -555.4
+     - -46,238
+     - +12.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 55,947 cells
+     - 787846f
+   * - `T4 <T4-reset-repeaters.rst>`_
+     - bhangra_vnm
+     - place
+     - -668.4
+     - -82,676.2
+     - +12.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 56,022 cells, 9,915.9 um2
+     - cc0dc64
