@@ -55,6 +55,12 @@ synthesized standard-cell area moves by more than about 115 um2 either way,
 the utilization leaves the 53 +/- 1% band, and you must set the height again
 in ``floorplan.tcl``. The outline is fixed when the RTL is frozen.
 
+.. figure:: images/vnm_partition_placed.png
+   :width: 60%
+
+   The placed partition of run P0, drawn by ``flow/common/image.tcl`` and
+   scaled down. The TX row lies above the midline and the RX row below it.
+
 Macros
 ~~~~~~
 

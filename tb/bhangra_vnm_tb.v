@@ -2142,7 +2142,7 @@ module bhangra_vnm_tb;
         end
     end
 
-    // Traffic helpers
+    // Traffic tasks
     task phase;
         input [8*64-1:0] name;
         begin

@@ -1038,7 +1038,7 @@ module vnm_partition_tb;
         end
     end
 
-    // Sequence helpers
+    // Sequence tasks
     task wait_cycles(input integer count);
         begin
             repeat (count) @(posedge clk);
