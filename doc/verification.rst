@@ -71,8 +71,8 @@ the correction and detection of errors, and a reset in mid-traffic. Its
 Results
 -------
 
-These figures come from the runs of the commit that states them in
-``runs/README.rst``.
+These figures come from ``make test`` on a clean clone of commit cde66db
+(13 minutes at four threads).
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +85,10 @@ These figures come from the runs of the commit that states them in
      - 10 of 10
    * - line coverage
      - 100% (218 of 218)
-     - 97.8% (1,265 of 1,293)
+     - 97.9% (1,298 of 1,326)
    * - branch coverage
      - 100% (104 of 104)
-     - 94.6% (491 of 519)
+     - 94.9% (481 of 507)
    * - mutants caught, all modules
      - 30 of 30
      - 29 of 30
@@ -101,6 +101,10 @@ These figures come from the runs of the commit that states them in
    * - ``latency_cycles``
      - 4 (its own pipeline)
      - 12
+
+The partition's whole sign-off run P6 (``runs/P6-signoff-pass.rst``) also ran
+both benches on the synthesized and the routed netlist from random starts,
+and passed.
 
 Known weaknesses
 ----------------
@@ -123,5 +127,5 @@ larger fill would not fit in the time budget of the bench. The rate does not
 depend on the load, because every lookup reads both of its buckets, but the
 activity for power reflects mostly misses.
 
-Gate-level simulation, the scan shift simulation through every chain and the
-four-state Icarus run after reset have not been run yet.
+Gate-level simulation of the top, the scan shift simulation through every
+chain and the four-state Icarus run after reset have not been run yet.
