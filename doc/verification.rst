@@ -103,8 +103,8 @@ These figures come from ``make test`` on a clean clone of commit cde66db
      - 12
 
 The partition's whole sign-off run P6 (``runs/P6-signoff-pass.rst``) also ran
-both benches on the synthesized and the routed netlist from random starts,
-and passed.
+the partition bench on the synthesized and the routed netlist, from three
+random starts and from all ones, and every run passed.
 
 Known weaknesses
 ----------------
