@@ -117,6 +117,11 @@ module bhangra_vnm (
     reg local_reset_n_part6;
     reg local_reset_n_part7;
     reg local_reset_n_control;
+    reg local_reset_n_registers;
+    reg local_reset_n_engine;
+    reg local_reset_n_counters;
+    reg local_reset_n_tx_stash;
+    reg local_reset_n_rx_stash;
 
     always @(posedge clk) begin
         local_reset_n_issue_tx0 <= core_rst_n;
@@ -140,6 +145,11 @@ module bhangra_vnm (
         local_reset_n_part6 <= core_rst_n;
         local_reset_n_part7 <= core_rst_n;
         local_reset_n_control <= core_rst_n;
+        local_reset_n_registers <= core_rst_n;
+        local_reset_n_engine <= core_rst_n;
+        local_reset_n_counters <= core_rst_n;
+        local_reset_n_tx_stash <= core_rst_n;
+        local_reset_n_rx_stash <= core_rst_n;
     end
 
     // Control block
@@ -165,14 +175,12 @@ module bhangra_vnm (
     wire [1:0]   rx_retire_error;
     wire [7:0]   tx_result_corrected;
     wire [7:0]   rx_result_corrected;
-    wire         tx_error_valid;
-    wire [2:0]   tx_error_bank;
-    wire [7:0]   tx_error_bucket;
-    wire [1:0]   tx_error_slot;
-    wire         rx_error_valid;
-    wire [2:0]   rx_error_bank;
-    wire [7:0]   rx_error_bucket;
-    wire [1:0]   rx_error_slot;
+    wire [7:0]   tx_error_seen;
+    wire [63:0]  tx_error_buckets;
+    wire [15:0]  tx_error_slots;
+    wire [7:0]   rx_error_seen;
+    wire [63:0]  rx_error_buckets;
+    wire [15:0]  rx_error_slots;
     wire [7:0]   tx_upd_req_valid;
     wire [1:0]   tx_upd_req_op;
     wire [7:0]   tx_upd_req_bucket;
@@ -209,6 +217,11 @@ module bhangra_vnm (
     vnm_control u_control (
         .clk                   (clk),
         .rst_n                 (local_reset_n_control),
+        .registers_rst_n       (local_reset_n_registers),
+        .engine_rst_n          (local_reset_n_engine),
+        .counters_rst_n        (local_reset_n_counters),
+        .tx_stash_rst_n        (local_reset_n_tx_stash),
+        .rx_stash_rst_n        (local_reset_n_rx_stash),
         .apb_pclk              (apb_pclk),
         .apb_rst_n             (apb_rst_n),
         .scan_en               (scan_en),
@@ -242,14 +255,12 @@ module bhangra_vnm (
         .rx_retire_error       (rx_retire_error),
         .tx_result_corrected   (tx_result_corrected),
         .rx_result_corrected   (rx_result_corrected),
-        .tx_error_valid        (tx_error_valid),
-        .tx_error_bank         (tx_error_bank),
-        .tx_error_bucket       (tx_error_bucket),
-        .tx_error_slot         (tx_error_slot),
-        .rx_error_valid        (rx_error_valid),
-        .rx_error_bank         (rx_error_bank),
-        .rx_error_bucket       (rx_error_bucket),
-        .rx_error_slot         (rx_error_slot),
+        .tx_error_seen         (tx_error_seen),
+        .tx_error_buckets      (tx_error_buckets),
+        .tx_error_slots        (tx_error_slots),
+        .rx_error_seen         (rx_error_seen),
+        .rx_error_buckets      (rx_error_buckets),
+        .rx_error_slots        (rx_error_slots),
         .tx_upd_req_valid      (tx_upd_req_valid),
         .tx_upd_req_op         (tx_upd_req_op),
         .tx_upd_req_bucket     (tx_upd_req_bucket),
@@ -972,10 +983,9 @@ module bhangra_vnm (
         .credit0            (tx_credit0),
         .credit1            (tx_credit1),
         .result_corrected   (tx_result_corrected),
-        .error_valid        (tx_error_valid),
-        .error_bank         (tx_error_bank),
-        .error_bucket       (tx_error_bucket),
-        .error_slot         (tx_error_slot),
+        .error_seen         (tx_error_seen),
+        .error_buckets      (tx_error_buckets),
+        .error_slots        (tx_error_slots),
         .update_valid       (tx_upd_rsp_valid),
         .update_found       (tx_upd_rsp_found),
         .update_found_slot  (tx_upd_rsp_found_slot),
@@ -1061,10 +1071,9 @@ module bhangra_vnm (
         .credit0            (rx_credit0),
         .credit1            (rx_credit1),
         .result_corrected   (rx_result_corrected),
-        .error_valid        (rx_error_valid),
-        .error_bank         (rx_error_bank),
-        .error_bucket       (rx_error_bucket),
-        .error_slot         (rx_error_slot),
+        .error_seen         (rx_error_seen),
+        .error_buckets      (rx_error_buckets),
+        .error_slots        (rx_error_slots),
         .update_valid       (rx_upd_rsp_valid),
         .update_found       (rx_upd_rsp_found),
         .update_found_slot  (rx_upd_rsp_found_slot),

@@ -5,6 +5,11 @@ module vnm_control #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         registers_rst_n,
+    input  wire         engine_rst_n,
+    input  wire         counters_rst_n,
+    input  wire         tx_stash_rst_n,
+    input  wire         rx_stash_rst_n,
     input  wire         apb_pclk,
     input  wire         apb_rst_n,
     input  wire         scan_en,
@@ -43,14 +48,12 @@ module vnm_control #(
     input  wire [1:0]   rx_retire_error,
     input  wire [7:0]   tx_result_corrected,
     input  wire [7:0]   rx_result_corrected,
-    input  wire         tx_error_valid,
-    input  wire [2:0]   tx_error_bank,
-    input  wire [7:0]   tx_error_bucket,
-    input  wire [1:0]   tx_error_slot,
-    input  wire         rx_error_valid,
-    input  wire [2:0]   rx_error_bank,
-    input  wire [7:0]   rx_error_bucket,
-    input  wire [1:0]   rx_error_slot,
+    input  wire [7:0]   tx_error_seen,
+    input  wire [63:0]  tx_error_buckets,
+    input  wire [15:0]  tx_error_slots,
+    input  wire [7:0]   rx_error_seen,
+    input  wire [63:0]  rx_error_buckets,
+    input  wire [15:0]  rx_error_slots,
 
     output wire [7:0]   tx_upd_req_valid,
     output wire [1:0]   tx_upd_req_op,
@@ -87,32 +90,60 @@ module vnm_control #(
     input  wire [7:0]   rx_upd_rsp_corrected
 );
 
-    // Register the error-log candidates where they enter. They come from
-    // the response repeaters along the strip, and the log can take them a
-    // cycle later.
-    reg          tx_error_valid_q;
-    reg  [2:0]   tx_error_bank_q;
-    reg  [7:0]   tx_error_bucket_q;
-    reg  [1:0]   tx_error_slot_q;
-    reg          rx_error_valid_q;
-    reg  [2:0]   rx_error_bank_q;
-    reg  [7:0]   rx_error_bucket_q;
-    reg  [1:0]   rx_error_slot_q;
+    // Register each partition's error candidate where it enters. The
+    // candidates come from the response repeaters along the strip, so the
+    // priority select runs on these registers and not on the long wires.
+    reg  [7:0]   tx_error_seen_q;
+    reg  [63:0]  tx_error_buckets_q;
+    reg  [15:0]  tx_error_slots_q;
+    reg  [7:0]   rx_error_seen_q;
+    reg  [63:0]  rx_error_buckets_q;
+    reg  [15:0]  rx_error_slots_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            tx_error_valid_q <= 1'b0;
-            rx_error_valid_q <= 1'b0;
+            tx_error_seen_q <= 8'h00;
+            rx_error_seen_q <= 8'h00;
         end else begin
-            tx_error_valid_q <= tx_error_valid;
-            rx_error_valid_q <= rx_error_valid;
+            tx_error_seen_q <= tx_error_seen;
+            rx_error_seen_q <= rx_error_seen;
         end
-        tx_error_bank_q <= tx_error_bank;
-        tx_error_bucket_q <= tx_error_bucket;
-        tx_error_slot_q <= tx_error_slot;
-        rx_error_bank_q <= rx_error_bank;
-        rx_error_bucket_q <= rx_error_bucket;
-        rx_error_slot_q <= rx_error_slot;
+        tx_error_buckets_q <= tx_error_buckets;
+        tx_error_slots_q <= tx_error_slots;
+        rx_error_buckets_q <= rx_error_buckets;
+        rx_error_slots_q <= rx_error_slots;
+    end
+
+    // Pick the lowest partition with an uncorrectable error
+    wire         tx_error_valid = |tx_error_seen_q;
+    wire         rx_error_valid = |rx_error_seen_q;
+    reg  [2:0]   tx_error_bank;
+    reg  [7:0]   tx_error_bucket;
+    reg  [1:0]   tx_error_slot;
+    reg  [2:0]   rx_error_bank;
+    reg  [7:0]   rx_error_bucket;
+    reg  [1:0]   rx_error_slot;
+    integer      bank;
+
+    always @(*) begin
+        tx_error_bank = 3'd0;
+        tx_error_bucket = 8'h00;
+        tx_error_slot = 2'd0;
+        rx_error_bank = 3'd0;
+        rx_error_bucket = 8'h00;
+        rx_error_slot = 2'd0;
+        for (bank = 7; bank >= 0; bank = bank - 1) begin
+            if (tx_error_seen_q[bank]) begin
+                tx_error_bank = bank[2:0];
+                tx_error_bucket = tx_error_buckets_q[8*bank +: 8];
+                tx_error_slot = tx_error_slots_q[2*bank +: 2];
+            end
+            if (rx_error_seen_q[bank]) begin
+                rx_error_bank = bank[2:0];
+                rx_error_bucket = rx_error_buckets_q[8*bank +: 8];
+                rx_error_slot = rx_error_slots_q[2*bank +: 2];
+            end
+        end
     end
 
     wire         request;
@@ -229,7 +260,7 @@ module vnm_control #(
     // Core registers
     vnm_registers u_registers (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (registers_rst_n),
         .core_ready      (core_ready),
         .command_valid   (command_valid),
         .command_write   (command_write),
@@ -263,20 +294,20 @@ module vnm_control #(
         .rx_stash_valid  (rx_stash_valid),
         .counts          (counts),
         .counter_clear   (counter_clear),
-        .tx_error_valid  (tx_error_valid_q),
-        .tx_error_bank   (tx_error_bank_q),
-        .tx_error_bucket (tx_error_bucket_q),
-        .tx_error_slot   (tx_error_slot_q),
-        .rx_error_valid  (rx_error_valid_q),
-        .rx_error_bank   (rx_error_bank_q),
-        .rx_error_bucket (rx_error_bucket_q),
-        .rx_error_slot   (rx_error_slot_q)
+        .tx_error_valid  (tx_error_valid),
+        .tx_error_bank   (tx_error_bank),
+        .tx_error_bucket (tx_error_bucket),
+        .tx_error_slot   (tx_error_slot),
+        .rx_error_valid  (rx_error_valid),
+        .rx_error_bank   (rx_error_bank),
+        .rx_error_bucket (rx_error_bucket),
+        .rx_error_slot   (rx_error_slot)
     );
 
     // Update and relocation engine
     vnm_update_engine u_update_engine (
         .clk                   (clk),
-        .rst_n                 (rst_n),
+        .rst_n                 (engine_rst_n),
         .core_ready            (core_ready),
         .command_start         (engine_start),
         .command_op            (engine_op),
@@ -368,7 +399,7 @@ module vnm_control #(
         .VALUE_WIDTH (24)
     ) u_tx_stash (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (tx_stash_rst_n),
         .scan_en      (scan_en),
         .clear        (tx_stash_clear),
         .write        (tx_stash_write),
@@ -386,7 +417,7 @@ module vnm_control #(
         .VALUE_WIDTH (32)
     ) u_rx_stash (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (rx_stash_rst_n),
         .scan_en      (scan_en),
         .clear        (rx_stash_clear),
         .write        (rx_stash_write),
@@ -402,7 +433,7 @@ module vnm_control #(
     // Counters
     vnm_counters u_counters (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (counters_rst_n),
         .clear                (counter_clear),
         .tx_retire_valid      (tx_retire_valid),
         .tx_retire_hit        (tx_retire_hit),

@@ -38,10 +38,9 @@ module vnm_response_xbar #(
     output reg  [7:0]               credit1,
 
     output wire [7:0]               result_corrected,
-    output wire                     error_valid,
-    output reg  [2:0]               error_bank,
-    output reg  [7:0]               error_bucket,
-    output reg  [1:0]               error_slot,
+    output wire [7:0]               error_seen,
+    output wire [63:0]              error_buckets,
+    output wire [15:0]              error_slots,
 
     output reg  [7:0]               update_valid,
     output reg  [7:0]               update_found,
@@ -95,23 +94,9 @@ module vnm_response_xbar #(
     // Flag corrected bucket reads per partition
     assign result_corrected = result_valid & result_corrected_flag;
 
-    // Pick the lowest partition with an uncorrectable error
-    wire [7:0] error_seen = result_valid & result_error;
-    integer bank;
-
-    assign error_valid = |error_seen;
-
-    always @(*) begin
-        error_bank = 3'd0;
-        error_bucket = 8'h00;
-        error_slot = 2'd0;
-        for (bank = 7; bank >= 0; bank = bank - 1) begin
-            if (error_seen[bank]) begin
-                error_bank = bank[2:0];
-                error_bucket = result_bucket[8*bank +: 8];
-                error_slot = result_err_slot[2*bank +: 2];
-            end
-        end
-    end
+    // Pass every partition's uncorrectable error to the log, which selects among them
+    assign error_seen = result_valid & result_error;
+    assign error_buckets = result_bucket;
+    assign error_slots = result_err_slot;
 
 endmodule

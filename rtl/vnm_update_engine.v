@@ -138,6 +138,8 @@ module vnm_update_engine (
     reg  [2:0]  start_delay;
     reg         command_waiting;
     reg         table_select;
+    reg         stash_table_select;
+    reg         data_table_select;
     reg  [2:0]  operation;
     reg  [31:0] key;
     reg  [31:0] hash_key;
@@ -295,8 +297,8 @@ module vnm_update_engine (
     );
 
     always @(posedge clk) begin
-        way0_index <= table_select ? rx_crc0[9:0] : tx_crc0[9:0];
-        way1_index <= table_select ? rx_crc1[9:0] : tx_crc1[9:0];
+        way0_index <= data_table_select ? rx_crc0[9:0] : tx_crc0[9:0];
+        way1_index <= data_table_select ? rx_crc1[9:0] : tx_crc1[9:0];
     end
 
     // Look at the stash of the current table
@@ -312,14 +314,14 @@ module vnm_update_engine (
         for (entry = 0; entry < 8; entry = entry + 1) begin : gen_stash
             assign tx_entry[entry] = {tx_stash_key[32*entry +: 32], tx_stash_value[24*entry +: 24]};
             assign rx_entry[entry] = {rx_stash_key[24*entry +: 24], rx_stash_value[32*entry +: 32]};
-            assign stash_entry[entry] = table_select ? rx_entry[entry] : tx_entry[entry];
-            assign stash_match_now[entry] = table_select ?
+            assign stash_entry[entry] = stash_table_select ? rx_entry[entry] : tx_entry[entry];
+            assign stash_match_now[entry] = stash_table_select ?
                 rx_stash_valid[entry] & (rx_stash_key[24*entry +: 24] == hash_key[23:0]) :
                 tx_stash_valid[entry] & (tx_stash_key[32*entry +: 32] == hash_key);
         end
     endgenerate
 
-    assign stash_valid = table_select ? rx_stash_valid : tx_stash_valid;
+    assign stash_valid = stash_table_select ? rx_stash_valid : tx_stash_valid;
 
     always @(posedge clk) begin
         stash_match <= stash_match_now;
@@ -447,10 +449,10 @@ module vnm_update_engine (
 
     wire ports_quiet = (outstanding == 16'd0) && (tx_upd_req_valid == 8'd0) && (rx_upd_req_valid == 8'd0);
 
-    wire [31:0] pending_sampled = table_select ? rx_pending_sampled : tx_pending_sampled;
-    wire [31:0] victim_key = key_of(table_select, victim_data);
+    wire [31:0] pending_sampled = data_table_select ? rx_pending_sampled : tx_pending_sampled;
+    wire [31:0] victim_key = key_of(data_table_select, victim_data);
     wire        plan_is_write = (plan_op == OP_WRITE_IF_FREE) || (plan_op == OP_WRITE_IF_MATCH);
-    wire        plan_injects = plan_is_write && inject_armed && (inject_table == table_select);
+    wire        plan_injects = plan_is_write && inject_armed && (inject_table == data_table_select);
     wire        inject_uncorrectable = inject_bits[0] && inject_bits[7] && (inject_bits[6:1] != inject_bits[13:8]);
     wire        plan_done = plan_way ? way1_done : way0_done;
     wire [56:0] plan_response_data = plan_way ? way1_data : way0_data;
@@ -458,6 +460,29 @@ module vnm_update_engine (
     wire [1:0]  other_free_slot = plan_way ? way0_free_slot : way1_free_slot;
     wire [56:0] other_data = plan_way ? way0_data : way1_data;
     wire [9:0]  other_index = plan_way ? way0_index : way1_index;
+
+    // Select the table of the next command or retry. The select drives the
+    // engine's control, its stash multiplexers and its data multiplexers, so
+    // it is held in three equal registers that synthesis keeps apart.
+    wire select_command = (state == STATE_IDLE) && command_waiting;
+    wire select_retry = (state == STATE_IDLE) && !command_waiting &&
+                        ((retry_tx != 8'd0) || (retry_rx != 8'd0)) && retry_resident;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_select <= 1'b0;
+            stash_table_select <= 1'b0;
+            data_table_select <= 1'b0;
+        end else if (select_command) begin
+            table_select <= command_table;
+            stash_table_select <= command_table;
+            data_table_select <= command_table;
+        end else if (select_retry) begin
+            table_select <= retry_rx_next;
+            stash_table_select <= retry_rx_next;
+            data_table_select <= retry_rx_next;
+        end
+    end
 
     // Step the engine
     always @(posedge clk) begin
@@ -493,7 +518,6 @@ module vnm_update_engine (
             upd_req_key <= 32'd0;
             upd_req_data <= 57'd0;
             upd_req_inject <= 14'd0;
-            table_select <= 1'b0;
             operation <= OPERATION_INSERT;
             key <= 32'd0;
             hash_key <= 32'd0;
@@ -572,7 +596,6 @@ module vnm_update_engine (
                 STATE_IDLE: begin
                     if (command_waiting) begin
                         command_waiting <= 1'b0;
-                        table_select <= command_table;
                         operation <= {1'b0, command_op};
                         key <= command_table ? {8'd0, command_key[23:0]} : command_key;
                         hash_key <= command_table ? {8'd0, command_key[23:0]} : command_key;
@@ -594,7 +617,6 @@ module vnm_update_engine (
                             retry_tx[retry_index] <= 1'b0;
                         end
                         if (retry_resident) begin
-                            table_select <= retry_rx_next;
                             operation <= OPERATION_RETRY;
                             read_index <= retry_index;
                             place_in_stash <= 1'b1;
@@ -607,7 +629,7 @@ module vnm_update_engine (
 
                 // Load the resident to retry
                 STATE_RETRY_LOAD: begin
-                    hash_key <= key_of(table_select, {1'b1, read_entry});
+                    hash_key <= key_of(stash_table_select, {1'b1, read_entry});
                     place_data <= {1'b1, read_entry};
                     state <= STATE_HASH;
                 end
@@ -724,7 +746,7 @@ module vnm_update_engine (
 
                         OPERATION_SEARCH: begin
                             if (stash_match != 8'd0) begin
-                                result_value <= value_of(table_select, {1'b1, read_entry});
+                                result_value <= value_of(stash_table_select, {1'b1, read_entry});
                                 status <= STATUS_FOUND;
                                 note_in_stash <= 1'b1;
                                 state <= STATE_FINISH;
@@ -800,7 +822,7 @@ module vnm_update_engine (
                         end
 
                         PURPOSE_READ: begin
-                            result_value <= value_of(table_select, plan_response_data);
+                            result_value <= value_of(data_table_select, plan_response_data);
                             status <= plan_status;
                             note_way <= plan_way;
                             note_bucket <= plan_bucket;

@@ -18,6 +18,7 @@ unset_case_analysis [get_ports test_mode]
 # leaves them alone until the chains exist.
 set_dont_touch [get_nets {scan_en scan_tie_low}]
 global_placement -density 0.60
+puts "flow: placed globally [clock format [clock seconds] -format %T]"
 unset_dont_touch [get_nets {scan_en scan_tie_low}]
 
 # Sort the flops by clock domain
@@ -80,13 +81,23 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -max_wire_length 200
 
+# Legalize the repaired netlist. Repair puts some buffers of the long nets
+# over the partitions, up to 62 um from the nearest row, so the legalizer may
+# move cells further than its default.
+detailed_placement -max_displacement {200 70}
+estimate_parasitics -placement
+puts "flow: design repaired [clock format [clock seconds] -format %T]"
+
+# Repair setup at SS on the legal placement. The clocks are still ideal, so
+# the tree's skew and the partitions' insertion are left to the clock stage.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+puts "flow: setup repaired [clock format [clock seconds] -format %T]"
+
 # Keep SLVT within its 32% share, with a margin
 estimate_parasitics -placement
 limit_slvt 0.30
 
-# Legalize, and tie the new cells to the supplies. Repair puts some buffers
-# of the long nets over the partitions, up to 62 um from the nearest row, so
-# the legalizer may move cells further than its default.
+# Legalize again, and tie the new cells to the supplies
 detailed_placement -max_displacement {200 70}
 check_placement -verbose
 global_connect

@@ -41,10 +41,12 @@ foreach box $::env(BLACK_BOXES) {
 }
 hierarchy -check -top $design
 
-# Keep the core reset repeaters apart. They all load the same value, and
-# merged into one flop they would again drive every unit along the strip.
+# Keep the core reset repeaters and the update engine's table selects apart.
+# Each group loads one value, and merged into one flop it would again drive
+# every unit along the strip, or every multiplexer of the engine.
 yosys proc
 setattr -set keep 1 w:local_reset_n_* {%ci1:+$dff[Q]}
+setattr -set keep 1 w:*table_select {%ci1:+$dff[Q]}
 
 # Run the coarse steps by module
 synth -top $design -run begin:fine
