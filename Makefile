@@ -96,7 +96,8 @@ $(FLOW_BUILD)/%/placed.png: $(FLOW_BUILD)/%/place.odb flow/common/image.tcl
 	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init flow/common/image.tcl 2>&1 \
 	  | { grep -E "^(flow|Error|\[ERROR)" || true; }
 
-# Partition views, one corner a session
+# Partition views from the routed partition and its extracted parasitics,
+# one corner a session. The final stage writes final.spef beside final.odb.
 CORNERS := SS TT FF
 PARTITION_VIEWS := $(foreach corner,$(CORNERS),$(PARTITION)/views/vnm_partition_$(corner).lib)
 
@@ -105,7 +106,7 @@ views: $(PARTITION_VIEWS)
 $(PARTITION)/views.sdc: $(PARTITION_SDC)
 	grep -v "set_driving_cell" $< > $@
 
-$(PARTITION)/views.stamp: $(PARTITION)/place.odb $(PARTITION)/views.sdc $(PARTITION_SETUP) flow/vnm_partition/views.tcl
+$(PARTITION)/views.stamp: $(PARTITION)/final.odb $(PARTITION)/views.sdc $(PARTITION_SETUP) flow/vnm_partition/views.tcl
 
 $(PARTITION)/views/vnm_partition_%.lib: $(PARTITION)/views.stamp
 	@mkdir -p $(@D)

@@ -90,61 +90,55 @@ module vnm_control #(
     input  wire [7:0]   rx_upd_rsp_corrected
 );
 
-    // Register each partition's error candidate where it enters. The
-    // candidates come from the response repeaters along the strip, so the
-    // priority select runs on these registers and not on the long wires.
-    reg  [7:0]   tx_error_seen_q;
-    reg  [63:0]  tx_error_buckets_q;
-    reg  [15:0]  tx_error_slots_q;
-    reg  [7:0]   rx_error_seen_q;
-    reg  [63:0]  rx_error_buckets_q;
-    reg  [15:0]  rx_error_slots_q;
+    // Take the first uncorrectable error of one way, lowest partition first
+    function [12:0] first_error;
+        input [3:0]  seen;
+        input [31:0] buckets;
+        input [7:0]  slots;
+        begin
+            if (seen[0]) begin
+                first_error = {1'b1, 2'd0, buckets[7:0], slots[1:0]};
+            end else if (seen[1]) begin
+                first_error = {1'b1, 2'd1, buckets[15:8], slots[3:2]};
+            end else if (seen[2]) begin
+                first_error = {1'b1, 2'd2, buckets[23:16], slots[5:4]};
+            end else begin
+                first_error = {seen[3], 2'd3, buckets[31:24], slots[7:6]};
+            end
+        end
+    endfunction
+
+    // Merge each way's four partitions beside their response repeaters, and
+    // register the two candidates where they enter. The repeaters of a way
+    // sit together in the band, so only the last select runs in the column.
+    reg  [12:0]  tx_way0_error;
+    reg  [12:0]  tx_way1_error;
+    reg  [12:0]  rx_way0_error;
+    reg  [12:0]  rx_way1_error;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            tx_error_seen_q <= 8'h00;
-            rx_error_seen_q <= 8'h00;
+            tx_way0_error <= 13'd0;
+            tx_way1_error <= 13'd0;
+            rx_way0_error <= 13'd0;
+            rx_way1_error <= 13'd0;
         end else begin
-            tx_error_seen_q <= tx_error_seen;
-            rx_error_seen_q <= rx_error_seen;
-        end
-        tx_error_buckets_q <= tx_error_buckets;
-        tx_error_slots_q <= tx_error_slots;
-        rx_error_buckets_q <= rx_error_buckets;
-        rx_error_slots_q <= rx_error_slots;
-    end
-
-    // Pick the lowest partition with an uncorrectable error
-    wire         tx_error_valid = |tx_error_seen_q;
-    wire         rx_error_valid = |rx_error_seen_q;
-    reg  [2:0]   tx_error_bank;
-    reg  [7:0]   tx_error_bucket;
-    reg  [1:0]   tx_error_slot;
-    reg  [2:0]   rx_error_bank;
-    reg  [7:0]   rx_error_bucket;
-    reg  [1:0]   rx_error_slot;
-    integer      bank;
-
-    always @(*) begin
-        tx_error_bank = 3'd0;
-        tx_error_bucket = 8'h00;
-        tx_error_slot = 2'd0;
-        rx_error_bank = 3'd0;
-        rx_error_bucket = 8'h00;
-        rx_error_slot = 2'd0;
-        for (bank = 7; bank >= 0; bank = bank - 1) begin
-            if (tx_error_seen_q[bank]) begin
-                tx_error_bank = bank[2:0];
-                tx_error_bucket = tx_error_buckets_q[8*bank +: 8];
-                tx_error_slot = tx_error_slots_q[2*bank +: 2];
-            end
-            if (rx_error_seen_q[bank]) begin
-                rx_error_bank = bank[2:0];
-                rx_error_bucket = rx_error_buckets_q[8*bank +: 8];
-                rx_error_slot = rx_error_slots_q[2*bank +: 2];
-            end
+            tx_way0_error <= first_error(tx_error_seen[3:0], tx_error_buckets[31:0], tx_error_slots[7:0]);
+            tx_way1_error <= first_error(tx_error_seen[7:4], tx_error_buckets[63:32], tx_error_slots[15:8]);
+            rx_way0_error <= first_error(rx_error_seen[3:0], rx_error_buckets[31:0], rx_error_slots[7:0]);
+            rx_way1_error <= first_error(rx_error_seen[7:4], rx_error_buckets[63:32], rx_error_slots[15:8]);
         end
     end
+
+    // Pick way 0 before way 1
+    wire         tx_error_valid = tx_way0_error[12] | tx_way1_error[12];
+    wire         rx_error_valid = rx_way0_error[12] | rx_way1_error[12];
+    wire [2:0]   tx_error_bank = tx_way0_error[12] ? {1'b0, tx_way0_error[11:10]} : {1'b1, tx_way1_error[11:10]};
+    wire [7:0]   tx_error_bucket = tx_way0_error[12] ? tx_way0_error[9:2] : tx_way1_error[9:2];
+    wire [1:0]   tx_error_slot = tx_way0_error[12] ? tx_way0_error[1:0] : tx_way1_error[1:0];
+    wire [2:0]   rx_error_bank = rx_way0_error[12] ? {1'b0, rx_way0_error[11:10]} : {1'b1, rx_way1_error[11:10]};
+    wire [7:0]   rx_error_bucket = rx_way0_error[12] ? rx_way0_error[9:2] : rx_way1_error[9:2];
+    wire [1:0]   rx_error_slot = rx_way0_error[12] ? rx_way0_error[1:0] : rx_way1_error[1:0];
 
     wire         request;
     wire         request_write;

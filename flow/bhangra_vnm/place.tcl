@@ -4,6 +4,7 @@ source flow/bhangra_vnm/setup.tcl
 source flow/common/report.tcl
 source flow/common/stitch.tcl
 source flow/common/vt.tcl
+source flow/common/fanout.tcl
 read_stage pins
 read_sdc $func_sdc
 
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
     }
     set clock [clock_port_of [$inst findITerm CLK]]
     if {$clock eq "clk"} {
-        lappend core_flops [list [lindex [$inst getLocation] 0] $inst]
+        lappend core_flops [concat [$inst getLocation] [list $inst]]
     } elseif {$clock eq "apb_pclk"} {
         lappend apb_flops $inst
     } else {
@@ -48,21 +49,79 @@ proc end_off_synchronizer {flops} {
     return $flops
 }
 
-# Stitch chains 0 to 15: partition n's chains first, then a share of the
-# core flops from west to east, so that chain 2n+c leaves partition n by its
-# scan_out[c] and the top by scan_out[2n+c]
-set core_flops [lmap entry [lsort -integer -index 0 $core_flops] {lindex $entry 1}]
-set share [expr {double([llength $core_flops]) / 16}]
+# Chain flops from a start net, and return the net of the last scan output
+proc link_flops {flops start_net} {
+    set block [ord::get_db_block]
+    set previous $start_net
+    foreach flop $flops {
+        set scan_input [$flop findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
+# Deal the core flops to chains 0 to 15. Chain 2n+c holds partition n's chain
+# c, whose pins are on the partition's north edge for c = 0 and its south edge
+# for c = 1, so it takes flops from that half of the strip. Each half is dealt
+# by x to eight chains, so that every chain spans the strip. The scan ports are
+# on the east edge, a millimetre from partition 0: each chain runs west from
+# its input through every other flop, enters its partition on the way, and
+# returns east through the rest, so that no hop spans the strip.
+set core_area [$block getCoreArea]
+set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
+set halves {0 {} 1 {}}
+foreach entry $core_flops {
+    lassign $entry x y inst
+    dict lappend halves [expr {$y >= $middle ? 0 : 1}] [list $x $inst]
+}
 for {set chain 0} {$chain < 16} {incr chain} {
-    set first [expr {round($chain * $share)}]
-    set last [expr {round(($chain + 1) * $share) - 1}]
-    set flops [end_off_synchronizer [order_serpentine [lrange $core_flops $first $last] north]]
+    set side [expr {$chain % 2}]
     set partition [$block findInst u_part[expr {$chain / 2}]]
-    set partition_out [$partition findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set partition_in [$partition findITerm "scan_in\[$side\]"]
+    set partition_out [$partition findITerm "scan_out\[$side\]"]
+    lassign [pin_center $partition_in] partition_x
+
+    # Take every eighth flop of the half, and every other one of those for the way west
+    set members {}
+    set index 0
+    foreach entry [lsort -integer -index 0 [dict get $halves $side]] {
+        if {$index % 8 == $chain / 2} {
+            lappend members $entry
+        }
+        incr index
+    }
+    set before {}
+    set after {}
+    set back {}
+    set index 0
+    foreach entry [lsort -integer -decreasing -index 0 $members] {
+        lassign $entry x inst
+        if {$index % 2} {
+            set back [linsert $back 0 $inst]
+        } elseif {$x >= $partition_x} {
+            lappend before $inst
+        } else {
+            lappend after $inst
+        }
+        incr index
+    }
+
+    # Link the way west to the partition, then the rest to the output port
+    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    $partition_in disconnect
+    $partition_in connect [link_flops $before $port_net]
     set head [odb::dbNet_create $block scan_chain${chain}_head]
     $partition_out disconnect
     $partition_out connect $head
-    stitch_chain scan_chain$chain $flops $head "scan_out\[$chain\]"
+    set rest [end_off_synchronizer [concat $after $back]]
+    puts "flow: scan_chain$chain enters u_part[expr {$chain / 2}] after [llength $before] flops"
+    stitch_chain scan_chain$chain $rest $head "scan_out\[$chain\]"
 }
 
 # Stitch chain 16 from the APB flops alone
@@ -73,6 +132,10 @@ remove_scan_tie
 # Give every tie its own cell beside its load
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
+# Build the scan enable's tree by location before repair. It reaches every
+# flop, clock gate and partition, and shifts at 100 MHz.
+buffer_by_location scan_en BUFx4_ASAP7_75t_L 24
 
 # Buffer the ports and repair slew, capacitance and fanout. The partition
 # views carry no slew limit on their pins, so long nets into them are
