@@ -98,7 +98,13 @@ timing driven. The top is placed for wire length, because the timing-driven
 placer's own repair rounds took over 20 minutes at the top's 55,000 cells.
 The top also removes the buffers that ABC left in its netlist and repairs
 with a 200 um limit on wire length, because the partition views carry no slew
-limit on their pins. After repair, the SLVT cells with the most setup slack are
+limit on their pins. Before that repair, the top's scan enable (10,906 loads)
+gets a buffer tree built by location in ``flow/common/fanout.tcl``, which cut
+``repair_design`` from 35 to 13 minutes. The top then legalizes and runs
+``repair_timing`` for setup at SS. Until global routing, the top prices
+its signal wires as M4, because its long nets run along the bands on M4 and
+M6 (M7 is the only layer over a partition) and the platform's average wire
+is 1.6 times as resistive as M4. After repair, the SLVT cells with the most setup slack are
 swapped to LVT until SLVT is at most 30% of the standard cells, which keeps the
 32% limit with a margin. The top's synthesis can exceed that limit (37.8% of
 its cells on one version of the RTL), while the partition stays near 20%. Each ``place`` stage writes these reports:
@@ -129,9 +135,13 @@ location:
 
 * the partition has two chains, the northern half of its flops on chain 0 and
   the southern half on chain 1;
-* top chain *k* (0 to 15) runs through chain *k* mod 2 of partition *k*/2 and
-  then through one sixteenth of the top's ``clk`` flops, taken from west to
-  east;
+* top chain 2n+c (0 to 15) runs through chain c of partition n and every
+  eighth ``clk`` flop of the half of the strip that faces that chain (north
+  for c = 0, south for c = 1). The scan ports are on the east edge, so the
+  chain runs west from its input through every other one of its flops, enters
+  the partition on the way, continues west and returns east through the rest.
+  No hop spans the strip, and a scan input is never timed across it into a
+  partition;
 * top chain 16 holds the ``apb_pclk`` flops alone.
 
 No chain crosses a clock domain, and no chain ends on the first stage of a
@@ -298,36 +308,36 @@ through the macros rest on their typical view and are estimates.
      - ``bhangra_vnm``
    * - synthesized cells (flops)
      - 12,050 (3,903)
-     - 44,525 (10,466)
+     - 44,526 (10,670)
    * - placed standard cells
      - 15,342
-     - 55,947
+     - 55,761
    * - WNS, TNS (ps)
      - 0, 0
-     - -555, -46,238
+     - 0, 0
    * - worst setup slack (ps)
      - +68
-     - -555
+     - +0.7
    * - slew violations
      - 0
-     - 221
+     - 293
    * - utilization
      - 52.98%
      - not a target
    * - SLVT share
      - 13.0%
-     - 24.9%
+     - 11.7%
    * - ``place`` stage at 4 threads
      - 76 s
-     - 35 min
+     - 15 min
 
-The top misses its period on three kinds of path. The synchronized core reset
-leaves ``u_core_reset_sync`` as one flop for the whole strip, and reaches the
-far reorder buffer, issue and credit registers up to 555 ps late. Paths within
-``u_control`` (the update engine and the registers) account for 192 failing
-endpoints. The result error flags of the far partitions reach the error log
-registers in ``u_control.u_registers`` up to 493 ps late. ``place_paths.txt``
-has the details.
+The partition's figures come from run P0 and the top's from run T7, which
+placed the top on the views of the routed partition (run P6). The top's
+worst paths are the synchronized core reset into ``tx1_req_ready``, the RX
+stash probe into the reorder buffer and the update engine's table select,
+each within 1.2 ps of the period. Its 293 slew violations are left to the
+clock-tree and routing stages. ``runs/`` holds the record of each top run
+(T1 to T7) and ``place_paths.txt`` has the details.
 
 Not yet done
 ~~~~~~~~~~~~

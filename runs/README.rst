@@ -133,3 +133,33 @@ while it ran.
      - not routed
      - 56,022 cells, 9,915.9 um2
      - cc0dc64
+   * - `T5 <T5-error-select.rst>`_
+     - bhangra_vnm
+     - place, with ``repair_timing``, on the routed partition's views
+     - -249.5
+     - -2,701.3
+     - +12.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 56,057 cells, 9,949.7 um2
+     - 60442f8 (views as in 5be8f1f)
+   * - `T6 <T6-scan-input-leg.rst>`_
+     - bhangra_vnm
+     - place
+     - -132.3
+     - -140.8
+     - +13.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 55,847 cells, 9,993.6 um2
+     - 5be8f1f, chain order of 60442f8
+   * - `T7 <T7-placed-timing-met.rst>`_
+     - bhangra_vnm
+     - place
+     - 0 (worst +0.7)
+     - 0
+     - +13.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 55,761 cells, 9,979.1 um2
+     - 5be8f1f

@@ -9,34 +9,35 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Placed top level, run T3](doc/images/bhangra_vnm_placed.png)
+![Placed top level, run T7](doc/images/bhangra_vnm_placed.png)
 
-The picture shows the placed strip of run T3 (1,061.5 x 182.0 um): eight
+The picture shows the placed strip of run T7 (1,061.5 x 182.0 um): eight
 partitions as abstracts, the TX band to the north, the RX band to the south
 and the center column. It was drawn by `flow/common/image.tcl` and scaled down.
 
 **The design is not signed off.** The RTL, the testbenches, the constraints
 and the flow exist at full size. The partition `vnm_partition` has been
 routed to GDS and passed a whole `signoff` run (SIGNOFF PASS, run P6, scripts
-of commit a08d237). The top is placed but misses its clock, and has had no
-whole sign-off run. The open items are listed below.
+of commit a08d237). The top is placed and meets its clock at placement
+(run T7, ideal clocks), and has had no clock tree, routing or whole sign-off
+run. The open items are listed below.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +6.1 ps setup, +1.4 ps hold (routed, sign-off); top -668 ps (placed, ideal clocks) | P5, a08d237; T4, cc0dc64 |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +6.1 ps setup, +1.4 ps hold (routed, sign-off); top WNS 0, worst +0.7 ps (placed, ideal clocks) | P6, a08d237; T7, 5be8f1f |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
-| partition utilization | 53% | 52.98% | P0, 787846f |
-| channels between partitions | <= 12 um | 4.2 um | T3, 787846f |
-| strip aspect | about 6 : 1 | 1,061.5 x 182.0 um (5.8 : 1) | T3, 787846f |
+| partition utilization | 53% | 52.98% placed; 56.93% routed (over the target, see open items) | P0, 787846f; P6, a08d237 |
+| channels between partitions | <= 12 um | 4.2 um | T7, 5be8f1f |
+| strip aspect | about 6 : 1 | 1,061.5 x 182.0 um (5.8 : 1) | T7, 5be8f1f |
 | routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, 0 router and DRC violations; top not routed | P6, a08d237 |
-| SLVT share | <= 32% of cells | partition 13.0%, top 24.9% (placed) | P0 and T3, 787846f |
+| SLVT share | <= 32% of cells | partition 13.0% (placed), top 11.7% (placed) | P0, 787846f; T7, 5be8f1f |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.55% (estimate: typical-only macro view); top not run | P6, a08d237 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top | P0 and T3 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top | P0 and T7 |
 | no 256x128 macro | none in any netlist or GDS | none in the platform copy and the netlists (`scripts/check_no_256x128.sh`) | CI |
-| cells | partition 22,000 planned; top 18,000 planned | partition 12,050 at synthesis; top 44,525 at synthesis | first synthesis at depth 12 |
+| cells | partition 22,000 planned; top 18,000 planned | partition 12,050 at synthesis; top 44,526 at synthesis | first synthesis at depth 12; top at 5be8f1f |
 
 The planned sizes came from an estimate. At the first synthesis a partition
 had 10,776 cells at a `BANK_QUEUE_DEPTH` of 8, so the depth was set to 12, the
@@ -74,12 +75,9 @@ run repeats exactly.
 
 ## Open items
 
-- The top misses 909 ps at placement (-668 ps in run T4). The control block
-  needs reset registers of its own parts, the error-log candidates need a
-  register per bank before their priority select, the update engine's table
-  select must come out of its wide paths, and the top's place stage needs a
-  timing-driven placement with timing repair. `runs/T4-reset-repeaters.rst`
-  gives the failing groups.
+- A partition's utilization is 52.98% placed but 56.93% on the routed
+  database of run P6 (measured by `scripts/check_layout.tcl`), over the
+  53% target: the clock tree and about 5,900 hold buffers add 3.9 points.
 - The top has no clock tree or routing yet. The partition's margins at
   sign-off are thin (+6 ps setup, +1.4 ps hold), and about 5,900 hold buffers
   mend scan paths that chains stitched before the clock tree cross.
