@@ -162,3 +162,11 @@ clean-flow:
 
 -include flow/backend.mk
 -include scripts/test.mk
+-include scripts/signoff.mk
+-include scripts/signoff_layout.mk
+
+# Every level from a clean checkout to GDS, the sign-off command at each level
+# and the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	JOBS=$(THREADS) scripts/signoff_all.sh

@@ -1,4 +1,4 @@
-include = "signoff/bhangra_vnm.limits.toml"
+include = ["signoff/bhangra_vnm.limits.toml", "signoff/bhangra_vnm.bumps.toml"]
 design = "designs/bhangra_vnm.json"
 
 # the project's own model of the macro, with a plain write
@@ -26,12 +26,25 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# the bank partition, hardened at its own level
+# the bank partition, hardened at its own level: the routed partition's
+# abstract and layout, and its timing views written one corner a session
 [[macro]]
 name = "vnm_partition"
+lef = "build/flow/vnm_partition/views/vnm_partition.lef"
+gds = "build/flow/vnm_partition/final.gds"
+lib = { slow = "build/flow/vnm_partition/views/vnm_partition_SS.lib", typical = "build/flow/vnm_partition/views/vnm_partition_TT.lib", fast = "build/flow/vnm_partition/views/vnm_partition_FF.lib" }
 
 [files]
 synth = "build/flow/bhangra_vnm/synth.v"
+odb = "build/flow/bhangra_vnm/final.odb"
+gds = "build/flow/bhangra_vnm/final.gds"
+
+# scan flops and all seventeen chains are stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches seventeen chains after global placement, so the RTL passes each partition's chains straight to the ports, ties scan_out[16] low and leaves scan_in[16] unread"
 
 [[mode]]
 name = "func"
