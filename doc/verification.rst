@@ -106,6 +106,207 @@ The partition's whole sign-off run P6 (``runs/P6-signoff-pass.rst``) also ran
 the partition bench on the synthesized and the routed netlist, from three
 random starts and from all ones, and every run passed.
 
+Gate-level scan and reset runs
+------------------------------
+
+Two short simulations of the netlists cover what the sign-off run does not
+measure: the scan shift through every chain (DR-16), and the control outputs
+after reset in a four-state simulation (DR-08, DR-11). Both read the netlist of
+a level, the kit's cell models from the platform copy and the project's own
+macro model ``sim/fakeram_256x64.v``. The kit ships its cell models for RVT
+only, so ``scripts/gate_sim.py`` writes one copy for each of the R, L and SL
+names into the run folder. You run them through ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``scan-shift-partition``, ``scan-shift-top``
+     - the scan shift of ``GATE_PARTITION_NETLIST`` or ``GATE_TOP_NETLIST``
+   * - ``four-state-partition``, ``four-state-top``
+     - the four-state run after reset of the same netlists
+   * - ``scan-shift-selftest``, ``four-state-selftest``
+     - each check on a broken copy of the partition netlist, which must fail
+
+``GATE_PARTITION_NETLIST`` and ``GATE_TOP_NETLIST`` default to ``final.v`` of each level
+under ``FLOW_BUILD``. The top's run reads the partition netlist as the body of
+its eight ``vnm_partition`` instances. Each run writes its files, its log and a
+one-line ``result.txt`` into a folder of its own under ``GATE_BUILD`` (``build/gate`` by default), and a
+missing file, a failed compile, a crash or a time-out fails the run.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh`` holds ``scan_en`` and ``test_mode`` at 1 and runs
+``clk`` and ``apb_pclk`` in phase at 10 ns. The testbench
+``tb/scan_shift_tb.v`` shifts zeros into every chain for ``SCAN_MAX_LENGTH``
+cycles, then a one, then random bits. The value that a flushed chain shows is
+its inversion, and the number of edges that the one takes to come out is its
+length. The next 512 bits out of each chain are compared with the bits that
+went in. At the top, the testbench also watches ``scan_out[c]`` of each
+partition ``u_part``\ *n*, and chain 2\ *n*\ +\ *c* must carry the same bits
+past it before they reach the chain output.
+
+A run fails when a chain gives no marker within ``SCAN_MAX_LENGTH`` edges,
+when a bit differs, when a watched point is X or Z, or when the lengths of all
+chains do not add up to the number of scan flops in the netlist, so a flop
+left out of every chain is found too. The partition shifts under Icarus in
+four states. The top shifts under Verilator, which has no X, so every flop
+starts at a random value there.
+
+Four-state run after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/four_state.sh`` runs ``tb/four_state_tb.v`` under Icarus, in which
+every flop and every macro word starts unknown. ``clk`` runs at 910 ps and
+``apb_pclk`` at 10 ns. ``rst_n`` is held low for 8 rising ``clk`` edges and
+``apb_presetn`` for 4 rising ``apb_pclk`` edges, the minimums of the interface
+document (section Clocks and resets). ``test_mode`` and ``scan_en`` are 0,
+every other input is 0 except the ``rsp_ready`` inputs of the top, which are
+1. The run lasts 400 ``clk`` cycles after ``rst_n`` rises, past the macro
+clear.
+
+In the middle of every ``clk`` cycle after the reset of its domain has ended,
+each checked output must be 0 or 1. The four ``req_ready`` outputs must also
+rise before the end, which shows that the clear ended. The run fails if no
+checked output was unknown before reset, because it would then not have been
+a four-state run.
+
+.. list-table:: Checked outputs
+   :header-rows: 1
+
+   * - level
+     - outputs
+     - must rise
+   * - ``bhangra_vnm``
+     - ``txN_req_ready``, ``rxN_req_ready``, ``txN_rsp_valid``,
+       ``rxN_rsp_valid``, and after ``apb_presetn`` ``apb_pready`` and
+       ``apb_pslverr``
+     - the four ``req_ready``
+   * - ``vnm_partition``
+     - ``lk0_credit``, ``lk1_credit``, ``rsp_valid`` and ``upd_rsp_valid``
+       of both tables (``tx_`` and ``rx_``)
+     - none, since the partition starts no clear of its own
+
+Results
+~~~~~~~
+
+These figures were measured on the routed partition netlist of run P6 and on
+the placed top netlist of run T4, written from its ``place.odb``, with three
+threads for the Verilator compile. The top's Icarus shift was run once, with
+``SCAN_SIMULATOR_TOP=icarus``, to see the chain outputs in four states.
+
+.. list-table:: Scan shift
+   :header-rows: 1
+
+   * - level
+     - simulator
+     - chains and lengths
+     - scan flops
+     - time (compile, run)
+   * - ``vnm_partition``
+     - Icarus
+     - 1,952 and 1,951, inverting 0 and 1
+     - 3,903 of 3,903
+     - 4 s, 126 s
+   * - ``bhangra_vnm``
+     - Verilator
+     - chains 0 to 15: 2,599 or 2,600, each through its partition chain
+       (1,952 or 1,951 edges) and then 648 or 649 top flops; chain 16: 146
+     - 41,739 of 41,739
+     - 171 s, 2 s
+   * - ``bhangra_vnm``
+     - Icarus
+     - the same lengths, no X or Z at any chain output
+     - 41,739 of 41,739
+     - 38 s, 2,409 s
+
+Every chain inverts exactly when its length is odd, as it must with one
+inverting scan flop a stage and a buffer at the end.
+
+.. list-table:: Four-state run
+   :header-rows: 1
+
+   * - level
+     - result
+     - time (compile, run)
+   * - ``vnm_partition``
+     - 8 of 8 outputs known after reset
+     - 4 s, 5 s
+   * - ``bhangra_vnm``
+     - 10 of 10 outputs known after reset, the four ``req_ready`` rise
+       275 cycles after ``rst_n``
+     - 41 s, 53 s
+
+.. list-table:: Broken inputs, all of which failed as they must
+   :header-rows: 1
+
+   * - input
+     - failure
+   * - partition, scan input of ``tx_rsp_valid`` tied to 0
+     - chain 0 gave no marker
+   * - partition, ``tx_rsp_valid`` left out of its chain by the next flop's
+       scan input
+     - the chains hold 3,902 flops, the netlist 3,903
+   * - partition, ``D`` of ``tx_rsp_valid`` fed from its own output
+     - ``tx_rsp_valid`` unknown in every checked cycle
+   * - top, scan input of ``u_control.u_apb_slave.ready`` tied to 0
+     - chain 16 gave no marker
+   * - top, ``D`` of ``u_tx0_input.ready_register`` fed from its own output
+     - ``tx0_req_ready`` unknown from cycle 2, never rises
+
+Limits
+~~~~~~
+
+Both runs are zero-delay, so a scan path that misses hold is not found here
+but by the sign-off timing of mode ``shift``. The Icarus copy of the flop
+models gives each flop 100 ps from clock to output, because a flop on a deeper leaf of the zero-delay clock
+tree would otherwise take its neighbour's new value in the same time step. The
+top was run on its placed netlist, which has no clock tree or hold buffers
+yet, and must be run again on its ``final.v``. The four-state run reads no
+macro word after the clear, so it shows that no control output is unknown,
+not that the cleared words are known.
+
+Layout checks and flat timing
+-----------------------------
+
+``scripts/check_layout.tcl`` holds a level's final database to the targets
+that the sign-off command does not measure, and ``scripts/flat_timing.tcl``
+times both levels flat in OpenSTA. You run them through ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+   * - ``check-layout-partition``, ``check-layout-top``
+     - SLVT share at most 32% of the standard cells (taps, fill, decap and
+       macros left out), a partition's utilization within 53 +/- 1% (standard
+       cells, taps and macros over the core), plain channels between
+       partitions at most 12 um, pins on their edges, a strip aspect between
+       5 and 7, no ``fakeram_256x128`` in the netlist or GDS
+       (``scripts/check_no_256x128.sh``), and no clock-path transition limit
+       in the SDC, which would need a slew measurement of its own
+   * - ``flat-timing-func``, ``flat-timing-shift``
+     - both netlists linked flat, the top's SPEF and the partition's SPEF
+       on each of ``u_part0`` to ``u_part7``, setup at SS and hold at FF, one
+       corner a session; a missing file, an unlinked instance or more than
+       10 loaded nets without parasitics fails the run
+   * - ``check-layout-selftest``, ``flat-timing-selftest``
+     - each check on databases and netlists broken at run time by
+       ``tests/cases/layout_faults.tcl``, which must fail
+
+The self-tests passed with every bad input failing on its own line: SLVT one
+cell over 32%, utilization two points over, a pin moved to the wrong edge at
+each level, a clock-path limit in a copy of the SDC, a netlist that names the
+withdrawn macro, a channel widened to 12.5 um, an aspect of 4.9, a missing
+database, a netlist with an unknown cell and a missing top SPEF.
+
+On the routed partition of run P6 the layout check passes every item except
+utilization, which is 56.93% against 53% (52.98% at placement, run P0). The
+top's layout check and flat timing wait for the routed top.
+
 Known weaknesses
 ----------------
 
@@ -127,5 +328,7 @@ larger fill would not fit in the time budget of the bench. The rate does not
 depend on the load, because every lookup reads both of its buckets, but the
 activity for power reflects mostly misses.
 
-Gate-level simulation of the top, the scan shift simulation through every
-chain and the four-state Icarus run after reset have not been run yet.
+The top's scan shift and four-state runs so far read the placed netlist of
+run T4, with no clock tree or hold buffers, and the top's gate-level
+simulation by the sign-off command has not been run. The four-state run reads
+no macro word after the clear.
