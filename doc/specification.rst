@@ -317,6 +317,15 @@ horizontally in ASAP7. The top adds M7 straps over the strip and M8 and M9
 meshes. The static IR drop limit of 2.5% per rail is shared as 1.0% within a
 partition and 1.5% at the top, and each macro counts at 1.2 mW.
 
+The supply enters through bumps on a grid of 43.2 by 45.5 um over the strip,
+with ``VDD`` and ``VSS`` alternating like a chess board, so that the bumps of
+one rail are about 61 um apart. The sites stand at x = 21.6 + 43.2 j and at
+y = 22.75, 68.25, 113.75 and 159.25 um, and the site at column j and row r
+carries ``VDD`` when j + r is even. Each bump's 16 um pad lands on the M9
+strap of its rail nearest the site, and the top's IR-drop analysis feeds that
+strap at five points across the pad. ``scripts/bump_grid.py`` writes these
+points for the sign-off run.
+
 Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% on-chip
 variation on cells and nets and 10% on the macros, which have a typical view
 only. Timing figures that rest on that view are estimates.
