@@ -162,10 +162,10 @@ Four-state run after reset
 every flop and every macro word starts unknown. ``clk`` runs at 910 ps and
 ``apb_pclk`` at 10 ns. ``rst_n`` is held low for 8 rising ``clk`` edges and
 ``apb_presetn`` for 4 rising ``apb_pclk`` edges, the minimums of the interface
-document (section Clocks and resets). ``test_mode`` and ``scan_en`` are 0,
-every other input is 0 except the ``rsp_ready`` inputs of the top, which are
-1. The run lasts 400 ``clk`` cycles after ``rst_n`` rises, past the macro
-clear.
+document (section Clocks and resets). ``test_mode`` and ``scan_en`` are 0, and
+every input that the testbench does not drive is 0 except the ``rsp_ready``
+inputs of the top, which are 1. The run lasts 400 ``clk`` cycles after
+``rst_n`` rises, or longer if the lookups below are still being watched.
 
 In the middle of every ``clk`` cycle after the reset of its domain has ended,
 each checked output must be 0 or 1. The four ``req_ready`` outputs must also
@@ -187,15 +187,106 @@ a four-state run.
    * - ``vnm_partition``
      - ``lk0_credit``, ``lk1_credit``, ``rsp_valid`` and ``upd_rsp_valid``
        of both tables (``tx_`` and ``rx_``)
-     - none, since the partition starts no clear of its own
+     - none
 
-Results
-~~~~~~~
+Once the tables are cleared, the testbench reads them with one lookup on
+every lookup port of the top or every lookup queue of the partition. At the
+top the four requests are presented, with fixed arbitrary keys, in the cycle
+in which all four ``req_ready`` are first seen at 1, and each is held until it
+is accepted. The partition starts no clear of its own, so the testbench sends
+a clear (op 3) to both tables at the third edge that samples ``rst_n`` high.
+Each answer must come within 300 cycles with ``done`` 1 and ``data_error`` and
+``corrected`` 0. The four lookups are then presented in one cycle, both TX
+lookups on one bucket.
+
+The results are watched for 80 cycles. Every lookup must give exactly one
+result within 40 cycles of the edge that captured it, and at the partition
+exactly one credit pulse. Every field of the result must be 0 or 1 and must
+hold the value of a miss, because a cleared table holds no key and no
+uncorrectable error.
+
+.. list-table:: Checked result fields
+   :header-rows: 1
+
+   * - level
+     - flags
+     - data
+   * - ``bhangra_vnm``, TX
+     - ``hit`` 0, ``error`` 0
+     - ``vni`` 0, ``header`` 0, ``udp_sport`` ``{2'b11, flow_hash[13:0]}``
+   * - ``bhangra_vnm``, RX
+     - ``hit`` 0, ``drop`` 1, ``error`` 0
+     - ``tenant`` 0, ``job`` 0
+   * - ``vnm_partition``
+     - ``hit`` 0, ``error`` 0, ``corrected`` 0
+     - ``port``, ``tag`` and ``bucket`` as sent, ``value`` 0, ``err_slot``
+       known
+
+The run prints one line for each output, for each clear answer and for each
+port and field group (arrival, flags, data), and it fails unless every line
+passes and all of them are present. You can set ``MACRO_MODEL`` to run with
+another macro model. The self-test uses it to run the kit's own model.
+
+.. list-table:: Four-state run
+   :header-rows: 1
+
+   * - level
+     - result
+     - time (compile, run)
+   * - ``vnm_partition``, routed
+     - 8 of 8 outputs known after reset; both clears answered after 257
+       cycles; 14 of 14 lookup checks, results 4 or 5 cycles after capture
+     - 4 s, 4 s
+   * - ``bhangra_vnm``, placed (run T8)
+     - 10 of 10 outputs known after reset, the four ``req_ready`` rise 275
+       cycles after ``rst_n``, every response 12 cycles after its request;
+       12 of 12 lookup checks
+     - 43 s, 62 s
+   * - ``bhangra_vnm``, placed (run T7)
+     - fails: 10 of 12 lookup checks, since the TX header of a miss reads
+       ``f7ff9aa7000000ff``
+     - 43 s, 63 s
+   * - ``bhangra_vnm``, synthesized
+     - 10 of 10 outputs known; 12 of 12 lookup checks
+     - 37 s, 51 s
+
+On the placed top of run T7, the 64 header bits that are always 0 shared one
+net with ``scan_out[16]``. ``remove_buffers`` at the floorplan had merged the
+output of the tie cell into that port's net, and the stitching of chain 16
+then drove the whole net from the end of the chain. The synthesized netlist,
+read in the same run, gave a header of 0. The top's place stage now gives
+each scan output a net of its own before stitching (run T8).
+
+.. list-table:: Broken inputs of the four-state run, all of which failed as they must
+   :header-rows: 1
+
+   * - input
+     - failure
+   * - partition, ``D`` of ``tx_rsp_valid`` fed from its own output
+     - ``tx_rsp_valid`` unknown in every checked cycle, no TX result
+   * - partition, ``ce_in`` of ``u_rx_bank.u_sram2.u_macro`` tied to 0, so
+       the clear never writes it
+     - ``hit``, ``error``, ``corrected`` and ``value`` unknown on both RX
+       lookups, every output known
+   * - partition, the kit's ``fakeram_256x64`` model, which ORs each write
+       into the old word
+     - ``hit``, ``error``, ``corrected`` and ``value`` unknown on all four
+       lookups, every output known
+   * - top, ``D`` of ``u_tx0_input.ready_register`` fed from its own output
+     - ``tx0_req_ready`` unknown from cycle 2, never rises, so no lookup
+       is presented and every lookup check fails
+
+The two macro inputs pass the check without lookups, so only the lookups
+find them.
+
+Scan shift results
+~~~~~~~~~~~~~~~~~~
 
 These figures were measured on the routed partition netlist of run P6 and on
-the placed top netlist of run T4, written from its ``place.odb``, with three
-threads for the Verilator compile. The top's Icarus shift was run once, with
-``SCAN_SIMULATOR_TOP=icarus``, to see the chain outputs in four states.
+the placed top netlists of runs T4 and T8, written from their ``place.odb``,
+with three threads for the Verilator compile. The top's Icarus shift was run
+once, on T4, with ``SCAN_SIMULATOR_TOP=icarus``, to see the chain outputs in
+four states.
 
 .. list-table:: Scan shift
    :header-rows: 1
@@ -210,36 +301,23 @@ threads for the Verilator compile. The top's Icarus shift was run once, with
      - 1,952 and 1,951, inverting 0 and 1
      - 3,903 of 3,903
      - 4 s, 126 s
-   * - ``bhangra_vnm``
+   * - ``bhangra_vnm``, T8
      - Verilator
-     - chains 0 to 15: 2,599 or 2,600, each through its partition chain
-       (1,952 or 1,951 edges) and then 648 or 649 top flops; chain 16: 146
-     - 41,739 of 41,739
-     - 171 s, 2 s
-   * - ``bhangra_vnm``
+     - chains 0 to 15: 2,565 to 2,638, each through its partition chain;
+       chain 16: 146
+     - 41,770 of 41,770
+     - 175 s, 2 s
+   * - ``bhangra_vnm``, T4
      - Icarus
-     - the same lengths, no X or Z at any chain output
+     - chains 0 to 15: 2,599 or 2,600; chain 16: 146; no X or Z at any
+       chain output
      - 41,739 of 41,739
      - 38 s, 2,409 s
 
 Every chain inverts exactly when its length is odd, as it must with one
 inverting scan flop a stage and a buffer at the end.
 
-.. list-table:: Four-state run
-   :header-rows: 1
-
-   * - level
-     - result
-     - time (compile, run)
-   * - ``vnm_partition``
-     - 8 of 8 outputs known after reset
-     - 4 s, 5 s
-   * - ``bhangra_vnm``
-     - 10 of 10 outputs known after reset, the four ``req_ready`` rise
-       275 cycles after ``rst_n``
-     - 41 s, 53 s
-
-.. list-table:: Broken inputs, all of which failed as they must
+.. list-table:: Broken inputs of the scan shift, all of which failed as they must
    :header-rows: 1
 
    * - input
@@ -249,12 +327,8 @@ inverting scan flop a stage and a buffer at the end.
    * - partition, ``tx_rsp_valid`` left out of its chain by the next flop's
        scan input
      - the chains hold 3,902 flops, the netlist 3,903
-   * - partition, ``D`` of ``tx_rsp_valid`` fed from its own output
-     - ``tx_rsp_valid`` unknown in every checked cycle
    * - top, scan input of ``u_control.u_apb_slave.ready`` tied to 0
      - chain 16 gave no marker
-   * - top, ``D`` of ``u_tx0_input.ready_register`` fed from its own output
-     - ``tx0_req_ready`` unknown from cycle 2, never rises
 
 Limits
 ~~~~~~
@@ -329,6 +403,9 @@ depend on the load, because every lookup reads both of its buckets, but the
 activity for power reflects mostly misses.
 
 The top's scan shift and four-state runs so far read the placed netlist of
-run T4, with no clock tree or hold buffers, and the top's gate-level
-simulation by the sign-off command has not been run. The four-state run reads
-no macro word after the clear.
+run T8, with no clock tree or hold buffers, and the top's gate-level
+simulation by the sign-off command has not been run. The lookups of the
+four-state run read a few buckets of each table, so they show that the read
+path and the words that they read are known after the clear, not that every
+word was cleared. They all miss, so the path of a hit is not read in four
+states.

@@ -163,3 +163,13 @@ while it ran.
      - not routed
      - 55,761 cells, 9,979.1 um2
      - 5be8f1f
+   * - `T8 <T8-scan-output-net.rst>`_
+     - bhangra_vnm
+     - place
+     - 0 (worst +0.7)
+     - 0
+     - +13.1 (ideal clocks)
+     - not routed
+     - not routed
+     - 55,761 cells, 9,976.7 um2
+     - this record's commit

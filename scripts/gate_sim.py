@@ -73,6 +73,17 @@ def write_cells(args):
     write(args.out, "".join(parts))
 
 
+def write_kit_macro(args):
+    path = Path(args.platform) / "verilog" / f"{args.macro}.v"
+    text = read(path)
+
+    # Drop the timing placeholders, whose edge path Icarus cannot parse
+    text, count = re.subn(r"^\s*specify\b.*?^\s*endspecify\b[^\n]*\n", "", text, flags=re.S | re.M)
+    if count != 1:
+        fail(f"expected one specify block in {path}, found {count}")
+    write(args.out, f"// {args.macro} model of the kit without its specify block, generated from {path}\n" + text)
+
+
 def module_ports(netlist, module):
     text = read(netlist)
     match = re.search(rf"^module\s+{re.escape(module)}\s*\((.*?)\);(.*?)^endmodule", text, flags=re.S | re.M)
@@ -215,6 +226,12 @@ def write_mutant(args):
         index, net = pin_net(lines, start, end, "SI")
         lines[index] = lines[index].replace(f".SI({net})", ".SI(1'b0)")
         print(f"gate_sim: {args.instance} SI moved from {net} to 1'b0")
+    elif args.change == "disable-macro":
+        # Tie the chip enable low, so that the clear never writes the macro
+        # and its read register keeps the unknown value that it starts with
+        index, net = pin_net(lines, start, end, "ce_in")
+        lines[index] = lines[index].replace(f".ce_in({net})", ".ce_in(1'b0)")
+        print(f"gate_sim: {args.instance} ce_in moved from {net} to 1'b0")
     else:
         # Feed the flop its own output, so that no reset term reaches it
         _, output = pin_net(lines, start, end, "QN")
@@ -236,6 +253,12 @@ def main():
     cells.add_argument("--out", required=True)
     cells.set_defaults(run=write_cells)
 
+    kit_macro = commands.add_parser("kit-macro", help="the kit's own macro model for Icarus")
+    kit_macro.add_argument("--platform", required=True)
+    kit_macro.add_argument("--macro", default="fakeram_256x64")
+    kit_macro.add_argument("--out", required=True)
+    kit_macro.set_defaults(run=write_kit_macro)
+
     hookup = commands.add_parser("hookup", help="declarations and instance of a netlist's top module")
     hookup.add_argument("--netlist", required=True)
     hookup.add_argument("--module", required=True)
@@ -249,10 +272,10 @@ def main():
     hookup.add_argument("--out", required=True)
     hookup.set_defaults(run=write_hookup)
 
-    mutant = commands.add_parser("mutant", help="copy of a netlist with one flop changed")
+    mutant = commands.add_parser("mutant", help="copy of a netlist with one flop or macro changed")
     mutant.add_argument("--netlist", required=True)
     mutant.add_argument("--instance", required=True)
-    mutant.add_argument("--change", choices=["tie-si", "skip", "drop-reset"], required=True)
+    mutant.add_argument("--change", choices=["tie-si", "skip", "drop-reset", "disable-macro"], required=True)
     mutant.add_argument("--out", required=True)
     mutant.set_defaults(run=write_mutant)
 

@@ -16,8 +16,10 @@ SCAN_SIMULATOR_TOP ?= verilator
 SCAN_MAX_LENGTH_PARTITION ?= 3000
 SCAN_MAX_LENGTH_TOP ?= 4000
 
-# Flop whose scan input or reset the self-tests break
+# Flop whose scan input or reset the self-tests break, and the macro whose
+# enable the four-state self-test ties low
 SELFTEST_FLOP ?= \tx_rsp_valid$$_SDFF_PN0_
+SELFTEST_MACRO ?= \u_rx_bank.u_sram2.u_macro
 
 scan-shift-partition: $(PLATFORM)/ready
 	SIMULATOR=$(SCAN_SIMULATOR_PARTITION) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH_PARTITION) \
@@ -59,4 +61,18 @@ four-state-selftest: $(PLATFORM)/ready
 	  echo "four-state-selftest: FAIL, the register without reset passed"; exit 1; fi
 	@grep -qE '^output tx_rsp_valid .* FAIL$$' $(GATE_BUILD)/selftest/four_state/run.log \
 	  || { echo "four-state-selftest: FAIL, tx_rsp_valid was not reported"; exit 1; }
-	@echo "four-state-selftest: PASS, the check failed on the register without reset"
+	$(PYTHON) scripts/gate_sim.py mutant --netlist $(GATE_PARTITION_NETLIST) --instance '$(SELFTEST_MACRO)' \
+	  --change disable-macro --out $(GATE_BUILD)/selftest/four_state_macro_off.v
+	@if scripts/four_state.sh vnm_partition $(GATE_BUILD)/selftest/four_state_macro_off \
+	    $(GATE_BUILD)/selftest/four_state_macro_off.v; then \
+	  echo "four-state-selftest: FAIL, the macro that the clear never wrote passed"; exit 1; fi
+	@grep -qE '^lookup rx_lk0 flags .* FAIL$$' $(GATE_BUILD)/selftest/four_state_macro_off/run.log \
+	  || { echo "four-state-selftest: FAIL, no unknown RX lookup result was reported"; exit 1; }
+	$(PYTHON) scripts/gate_sim.py kit-macro --platform $(PLATFORM) --out $(GATE_BUILD)/selftest/kit_fakeram_256x64.v
+	@if MACRO_MODEL=$(GATE_BUILD)/selftest/kit_fakeram_256x64.v scripts/four_state.sh vnm_partition \
+	    $(GATE_BUILD)/selftest/four_state_kit_macro $(GATE_PARTITION_NETLIST); then \
+	  echo "four-state-selftest: FAIL, the run with the kit's macro model passed"; exit 1; fi
+	@grep -qE '^lookup tx_lk0 flags .* FAIL$$' $(GATE_BUILD)/selftest/four_state_kit_macro/run.log \
+	  || { echo "four-state-selftest: FAIL, no unknown TX lookup result was reported"; exit 1; }
+	@echo "four-state-selftest: PASS, the check failed on the register without reset, the macro left" \
+	  "out of the clear and the kit's macro model"

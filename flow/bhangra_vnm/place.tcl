@@ -66,6 +66,19 @@ proc link_flops {flops start_net} {
     return $previous
 }
 
+# Give each scan output a net of its own. Synthesis ties scan_out[16] low
+# with the same cell as the header's constant bits, and the floorplan's
+# buffer removal leaves all of those ports on one net, which the end of
+# chain 16 would then drive.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[string match scan_out* [$bterm getName]] && [llength [$net getBTerms]] > 1} {
+        $bterm disconnect
+        $bterm connect [odb::dbNet_create $block "[string map {[ _ ] {}} [$bterm getName]]_port"]
+        puts "flow: [$bterm getName] taken off net [$net getName], which keeps [llength [$net getBTerms]] ports"
+    }
+}
+
 # Deal the core flops to chains 0 to 15. Chain 2n+c holds partition n's chain
 # c, whose pins are on the partition's north edge for c = 0 and its south edge
 # for c = 1, so it takes flops from that half of the strip. Each half is dealt
