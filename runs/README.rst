@@ -93,6 +93,16 @@ while it ran.
      - 0 (13,771 stock markers)
      - 3,072.9 um2 of cells, 56.93%
      - a08d237
+   * - `P7 <P7-wider-outline.rst>`_
+     - vnm_partition
+     - final, on a 132.3 x 129.6 um outline (experiment)
+     - +9.0 (SS, extracted)
+     - 0
+     - +21.9 (SS, extracted)
+     - 0
+     - 0 router violations
+     - 52.41%
+     - 38d24a6 with ``die_width`` 132.3
    * - `T1 <T1-first-top-placement.rst>`_
      - bhangra_vnm
      - place
@@ -172,4 +182,4 @@ while it ran.
      - not routed
      - not routed
      - 55,761 cells, 9,976.7 um2
-     - this record's commit
+     - 74d1a07
