@@ -339,10 +339,32 @@ each within 1.2 ps of the period. Its 293 slew violations are left to the
 clock-tree and routing stages. ``runs/`` holds the record of each top run
 (T1 to T7) and ``place_paths.txt`` has the details.
 
+Top clock tree and routing
+--------------------------
+
+``make top-final`` takes the placed top through ``cts``, ``groute``,
+``droute`` and ``final`` in ``flow/bhangra_vnm/`` and streams its GDS with the
+partition's layout merged in. The clock stage builds the tree of the plan by
+hand: a root buffer in the north band above the center column, trunks of
+``BUFx12`` repeaters every 88 um east and west along both bands and down the
+column, a buffer under each repeater for the registers around it, a subtree
+beside the root for the port registers, and each partition's ``clk`` pin on
+the north trunk ahead of the taps. The tree builder then builds only the
+local trees (``clock_tree_synthesis -clk_nets``). Delay stages bring each
+group of registers, and each partition's registers (its pin plus the 263 ps
+at SS that its view reports), to the latest group at SS, after which setup
+is repaired at SS and hold at FF. The partition views come from the routed
+partition, one corner a session (``make views``).
+
+Run T9 is the first pass: setup met to -1.1 ps after the tree, hold repair
+did not converge on about 10,900 scan and register endpoints, and global
+routing did not remove its overflow. ``runs/T9-top-clock-tree.rst`` gives
+the figures and the next steps.
+
 Not yet done
 ~~~~~~~~~~~~
 
 The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
-as unclocked there. Clock tree, routing and the checks of the routed levels
-are not part of these stages.
+as unclocked there. The top has not been routed, so its layout check, flat
+timing and whole sign-off run have not been made.

@@ -4,7 +4,10 @@
 
 BACKEND_COMMON := $(PARTITION_SETUP) $(PARTITION_SDC) flow/common/corners.tcl flow/common/backend_report.tcl
 
-# Detailed routing runs on its own pinned thread count, so that a rerun repeats
+# Detailed routing runs on its own pinned thread count, so that a rerun repeats.
+# The setting overrides a THREADS given on the command line, and is private,
+# because make would otherwise pass it on to every stage that it builds on
+# the way.
 ROUTE_THREADS ?= 8
 
 partition-cts: $(PARTITION)/cts.odb
@@ -16,7 +19,7 @@ $(PARTITION)/groute.stamp: $(PARTITION)/cts.odb $(BACKEND_COMMON) flow/vnm_parti
 $(PARTITION)/droute.stamp: $(PARTITION)/groute.odb $(BACKEND_COMMON) flow/vnm_partition/droute.tcl
 $(PARTITION)/final.stamp: $(PARTITION)/droute.odb $(BACKEND_COMMON) flow/vnm_partition/final.tcl
 
-$(PARTITION)/droute.odb: THREADS := $(ROUTE_THREADS)
+$(PARTITION)/droute.odb: private override THREADS := $(ROUTE_THREADS)
 
 
 # Draw the routed partition
@@ -47,3 +50,41 @@ $(PARTITION)/final.gds: $(PARTITION)/final.odb $(PARTITION)/klayout.lyt
 	@echo "flow: vnm_partition gds finished $$(date +%T)"
 
 partition-gds: $(PARTITION)/final.gds
+
+# Top back end, on the routed partition's views and layout
+
+.PHONY: top-cts top-route top-final top-gds
+
+TOP_BACKEND := $(TOP_SETUP) $(TOP_SDC) flow/common/corners.tcl flow/common/backend_report.tcl
+
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/droute.odb
+top-final: $(TOP)/final.gds $(TOP)/final.png
+top-gds: $(TOP)/final.gds
+
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl
+$(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
+$(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
+$(TOP)/final.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
+
+$(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)
+
+# Draw the routed top
+$(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ $(OPENROAD) -exit -no_init flow/common/image.tcl 2>&1 | tee $(TOP)/final_image.log \
+	  | { grep --line-buffered -E "^(flow|Error|\[ERROR)" || true; }
+
+$(TOP)/klayout.lyt: $(PLATFORM)/ready $(PARTITION)/views/vnm_partition.lef
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(KLAYOUT_LEFS) $(PARTITION)/views/vnm_partition.lef --reference-dir $(TOP)
+
+# Stream the top's GDS with the partition's layout merged in place of its
+# abstract. Both layouts hold the standard cells, which KLayout merges by name.
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(PARTITION)/final.gds
+	@echo "flow: bhangra_vnm gds started $$(date +%T)"
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=bhangra_vnm \
+	  -rd in_def=$(TOP)/final.def -rd in_files="$(KLAYOUT_GDS) $(PARTITION)/final.gds" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
+	scripts/check_no_256x128.sh $@
+	@echo "flow: bhangra_vnm gds finished $$(date +%T)"

@@ -183,3 +183,13 @@ while it ran.
      - not routed
      - 55,761 cells, 9,976.7 um2
      - 74d1a07
+   * - `T9 <T9-top-clock-tree.rst>`_
+     - bhangra_vnm
+     - cts; groute stopped in its congestion iterations
+     - -1.1 (SS, propagated clocks)
+     - -1.3
+     - -85.6 (SS), -67.9 (FF); 10,886 endpoints
+     - not removed after 24 extra iterations
+     - not routed
+     - 71,958 cells, 11,428.6 um2
+     - this record's commit

@@ -1,0 +1,465 @@
+# Top clock tree
+
+source flow/bhangra_vnm/setup.tcl
+source flow/common/corners.tcl
+source flow/common/backend_report.tcl
+load_corners
+
+# Time the partitions at FF by their own fast view. load_corners leaves the
+# slow view in the fast scene, whose clock-to-output would hide hold misses.
+read_liberty -corner fast ${block_libs}_FF.lib
+define_scene fast -mode default -liberty [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
+
+read_stage place
+read_sdc $func_sdc
+
+# Price clock wires as M5, the layer the trunks are routed on
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set buffer_cell BUFx12_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_L
+
+# Place a clock buffer at a location in um, fed from a net, and return it
+proc clock_buffer {name input_net x y} {
+    global block buffer_cell
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_$name]
+    set output [odb::dbNet_create $block clknet_$name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Give the center of a pin in um
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Find the registers at the lookup ports from the timing paths through them
+proc port_registers {} {
+    set inputs [get_ports -filter "direction == input" {tx* rx*}]
+    set outputs [get_ports -filter "direction == output" {tx* rx*}]
+    set cells {}
+    foreach {side ports} [list endpoint [list -from $inputs] startpoint [list -to $outputs]] {
+        foreach path [find_timing_paths {*}$ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+            set pin [get_property $path $side]
+            if {![get_property $pin is_port]} {
+                dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+    }
+    return $cells
+}
+
+# Sort the clock pins: the partitions, the port registers (or the clock gates
+# in front of them) and every other sink
+set partition_pins {}
+set partition_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend partition_pins [$inst findITerm clk]
+        set box [$inst getBBox]
+        set partition_rows [list [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+}
+set port_cells [port_registers]
+set port_pins {}
+foreach name [dict keys $port_cells] {
+    set iterm [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq $clock_net} {
+        dict set port_pins $iterm 1
+        continue
+    }
+    foreach gate [$net getITerms] {
+        if {[$gate isOutputSignal] && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+            set gate_clock [[$gate getInst] findITerm CLK]
+            if {[$gate_clock getNet] eq $clock_net} {
+                dict set port_pins $gate_clock 1
+            }
+        }
+    }
+}
+set other_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $partition_pins && ![dict exists $port_pins $iterm]} {
+        lappend other_pins $iterm
+    }
+}
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+}
+puts "flow: clock sinks: [llength $partition_pins] partitions, [dict size $port_pins] pins of\
+    [dict size $port_cells] port registers, [llength $other_pins] others"
+
+# Put the root buffer at the top of the center column, in the north band
+# where clk enters, and run trunks from it: east and west along the north
+# band, down the column, and east and west along the south band. A repeater
+# every 88 um is a tap for the sinks around it.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / 1000.0}]
+set core_right [expr {[$core xMax] / 1000.0}]
+set middle_x [expr {($core_left + $core_right) / 2.0}]
+set north_y [expr {([lindex $partition_rows 1] + [$core yMax] / 1000.0) / 2.0}]
+set south_y [expr {([$core yMin] / 1000.0 + [lindex $partition_rows 0]) / 2.0}]
+set pitch 88.0
+set root [clock_buffer root $clock_net $middle_x $north_y]
+set root_net [[$root findITerm Y] getNet]
+set trunk_nets [dict create north_0 $root_net]
+set taps [dict create north_0 [list $middle_x $north_y $root_net]]
+
+# Add a trunk repeater that is also a tap
+proc trunk_stage {name input_net x y} {
+    global trunk_nets taps
+    set net [[[clock_buffer trunk_$name $input_net $x $y] findITerm Y] getNet]
+    dict set trunk_nets $name $net
+    dict set taps $name [list $x $y $net]
+    return $net
+}
+set net $root_net
+set steps [expr {int(ceil(($north_y - $south_y) / $pitch))}]
+for {set step 1} {$step <= $steps} {incr step} {
+    set y [expr {$north_y - ($north_y - $south_y) * $step / $steps}]
+    set net [trunk_stage [expr {$step == $steps ? "south_0" : "column_$step"}] $net $middle_x $y]
+}
+foreach {band y} [list north $north_y south $south_y] {
+    foreach {side sign} {west -1 east 1} {
+        set net [dict get $trunk_nets ${band}_0]
+        for {set index 1} {abs($index * $pitch) < $middle_x - $core_left - 10.0} {incr index} {
+            set net [trunk_stage ${band}_${side}_$index $net [expr {$middle_x + $sign * $index * $pitch}] $y]
+        }
+    }
+}
+
+# Hang every other sink on its nearest tap, through a buffer of the tap's
+# own, so that the tap's delay can be set apart from the trunk's. The clock
+# gates get a second buffer, because the tree builder does not balance a
+# gate's branch against the flops beside it on a listed net, and the gated
+# flops came 100 ps after the others at FF.
+set sink_buffers {}
+foreach iterm $other_pins {
+    lassign [pin_center $iterm] x y
+    set best ""
+    set best_distance 1e9
+    dict for {name entry} $taps {
+        set distance [expr {abs($x - [lindex $entry 0]) + abs($y - [lindex $entry 1])}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gates" : "tap"}]
+    if {![dict exists $sink_buffers clkbuf_${kind}_$best]} {
+        lassign [dict get $taps $best] tap_x tap_y tap_net
+        dict set sink_buffers clkbuf_${kind}_$best \
+            [clock_buffer ${kind}_$best $tap_net $tap_x [expr {$tap_y + ($kind eq "tap" ? -1.0 : 1.0)}]]
+    }
+    $iterm connect [[[dict get $sink_buffers clkbuf_${kind}_$best] findITerm Y] getNet]
+}
+
+# Hang the port registers and their clock gates on a subtree of their own
+# beside the root
+set x_sum 0.0
+foreach iterm [dict keys $port_pins] {
+    set x_sum [expr {$x_sum + [lindex [pin_center $iterm] 0]}]
+}
+set port_x [expr {$x_sum / [dict size $port_pins]}]
+foreach kind {ports port_gates} {
+    dict set sink_buffers clkbuf_$kind [clock_buffer $kind $root_net $port_x [expr {$north_y - 2.0}]]
+}
+foreach iterm [dict keys $port_pins] {
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "port_gates" : "ports"}]
+    $iterm connect [[[dict get $sink_buffers clkbuf_$kind] findITerm Y] getNet]
+}
+
+# Drive each partition's clk pin by a buffer of its own from the north trunk
+# net nearest it, ahead of the taps' buffers, since its own tree adds the
+# view's latency
+set partition_buffers {}
+foreach iterm $partition_pins {
+    lassign [pin_center $iterm] x y
+    set best ""
+    set best_distance 1e9
+    dict for {name net} $trunk_nets {
+        if {[string match north_* $name]} {
+            set distance [expr {abs($x - [lindex [dict get $taps $name] 0])}]
+            if {$distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+    }
+    set name [[$iterm getInst] getName]
+    set buffer [clock_buffer $name [dict get $trunk_nets $best] $x [expr {$y + 2.0}]]
+    $iterm connect [[$buffer findITerm Y] getNet]
+    dict set partition_buffers $name $buffer
+    puts [format "flow: %s/clk from trunk net %s, %.1f um along the band" $name \
+        [[dict get $trunk_nets $best] getName] $best_distance]
+}
+puts "flow: [dict size $taps] taps, [dict size $trunk_nets] trunk nets"
+
+# Build the local trees below the taps, the port subtree and the clock
+# gates, and the APB clock's tree. Listed nets keep the trunks as they are.
+set tree_nets [concat [lmap buffer [dict values $sink_buffers] {[[$buffer findITerm Y] getNet] getName}] \
+    [[[$block findBTerm apb_pclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis \
+    -clk_nets [join $tree_nets " "] \
+    -buf_list $buffer_cell \
+    -root_buf $buffer_cell \
+    -sink_clustering_enable
+
+# Buffer the long clock wires that the listed nets leave, the APB clock's
+# from its pin on the west edge among them
+repair_clock_nets
+
+# Legalize the tree buffers
+detailed_placement -max_displacement {200 70}
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree, so that the port budgets count
+# from the registers' mean clock arrival. The first port delays have no
+# reference pin and are removed first, because a second read adds to them.
+set ::clock_tree_built 1
+foreach clock {clk apb_pclk} {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Read a partition view's clock latency: midway between its early and late
+# clock tree paths, which is within 2 ps of the partition's mean register
+# arrival at SS
+proc view_latency {file} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach side {min max} {
+        if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"" \
+                $text -> value($side)]} {
+            error "$file has no $side clock tree path"
+        }
+    }
+    if {$value(min) <= 0.0} {
+        error "$file has no clock tree in its latency: write the views from the routed partition"
+    }
+    return [expr {($value(min) + $value(max)) / 2.0}]
+}
+set view_latencies [dict create slow [view_latency ${block_libs}_SS.lib] fast [view_latency ${block_libs}_FF.lib]]
+puts [format "flow: partition view latency %.1f ps at SS, %.1f ps at FF" \
+    [dict get $view_latencies slow] [dict get $view_latencies fast]]
+
+# Name the tap or subtree above each clk register
+set groups {}
+dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+    set group ""
+    for {set depth 0} {$group eq ""} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $depth > 40} {
+            error "no tap above [get_full_name $pin]"
+        }
+        set name [[$driver getInst] getName]
+        if {[dict exists $sink_buffers $name]} {
+            set group $name
+        } else {
+            set net [[[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        }
+    }
+    dict set groups $pin $group
+}
+
+# Mean clock arrival of each group of registers and of each partition's
+# registers (its clk pin and the view's latency), and of all registers
+# together, in ps a scene
+proc group_arrivals {} {
+    global groups partition_pins view_latencies
+    set times {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        dict for {scene time} $scenes {
+            dict lappend times [dict get $groups $pin] $scene [expr {1e12 * $time}]
+            dict lappend times registers $scene [expr {1e12 * $time}]
+        }
+    }
+    set means {}
+    dict for {group values} $times {
+        foreach scene {slow fast} {
+            set list [lmap {key value} $values {if {$key ne $scene} continue; set value}]
+            dict set means $group $scene [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        }
+    }
+    foreach iterm $partition_pins {
+        set name [[$iterm getInst] getName]
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/clk] vertices] 0] rise]
+        foreach scene {slow fast} {
+            dict set means $name $scene [expr {1e12 * [dict get $arrival clk $scene] + [dict get $view_latencies $scene]}]
+        }
+    }
+    return $means
+}
+
+# Put delay stages between each given buffer and its loads, a count each
+set delay_index 0
+proc insert_delays {counts} {
+    global delay_cell delay_index
+    dict for {buffer count} $counts {
+        lassign [pin_center [$buffer findITerm Y]] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set net [[$buffer findITerm Y] getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+            insert_buffer -buffer_cell $delay_cell -load_pins $loads -location [list $x $y] \
+                -buffer_name clkdelay_$delay_index -net_name clknet_delay_$delay_index
+            incr delay_index
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+                }
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# Delay each early group by whole stages, from the stage delay measured on
+# one stage, so that the group comes nearest its targets. A group with a
+# target at FF as well is set for the least squared error of both scenes.
+proc balance_groups {buffers targets} {
+    set before [group_arrivals]
+    set counts {}
+    dict for {name buffer} $buffers {
+        if {[dict get $targets $name slow] - [dict get $before $name slow] >= 10.0} {
+            dict set counts $buffer 1
+        }
+    }
+    insert_delays $counts
+    set total [dict size $counts]
+    for {set round 0} {$round < 2} {incr round} {
+        set now [group_arrivals]
+        set more {}
+        dict for {name buffer} $buffers {
+            if {![dict exists $counts $buffer]} {
+                continue
+            }
+            set stages [dict get $counts $buffer]
+            set numerator 0.0
+            set denominator 0.0
+            dict for {scene target} [dict get $targets $name] {
+                set step [expr {max(1.0, ([dict get $now $name $scene] - [dict get $before $name $scene]) / $stages)}]
+                set numerator [expr {$numerator + $step * ($target - [dict get $now $name $scene])}]
+                set denominator [expr {$denominator + $step * $step}]
+            }
+            set count [expr {int(round($numerator / $denominator))}]
+            if {$count > 0} {
+                dict set more $buffer $count
+                dict incr counts $buffer $count
+                incr total $count
+            }
+        }
+        if {[dict size $more] == 0} {
+            break
+        }
+        insert_delays $more
+    }
+    return $total
+}
+
+# Balance the taps and the port subtree at SS to the latest of the groups,
+# allowing the latest partition to sit 15 ps ahead there. Then set each
+# partition against the mean of all registers at both corners, because the
+# views' latency shrinks less than the top's tree from SS to FF.
+set before [group_arrivals]
+set target 0.0
+dict for {name buffer} $sink_buffers {
+    if {[dict exists $before $name]} {
+        set target [expr {max($target, [dict get $before $name slow])}]
+    }
+}
+foreach iterm $partition_pins {
+    set target [expr {max($target, [dict get $before [[$iterm getInst] getName] slow] + 15.0)}]
+}
+set register_buffers {}
+set register_targets {}
+dict for {name buffer} $sink_buffers {
+    if {[dict exists $before $name]} {
+        dict set register_buffers $name $buffer
+        dict set register_targets $name [dict create slow $target]
+    }
+}
+set register_stages [balance_groups $register_buffers $register_targets]
+set registers [dict get [group_arrivals] registers]
+set partition_targets {}
+dict for {name buffer} $partition_buffers {
+    dict set partition_targets $name $registers
+}
+set partition_stages [balance_groups $partition_buffers $partition_targets]
+puts [format "flow: %d delay stages balance the register groups to %.1f ps at SS, %d the partitions" \
+    $register_stages $target $partition_stages]
+detailed_placement -max_displacement {200 70}
+estimate_parasitics -placement
+report_corners cts_built ""
+
+# Repair with the scan enable free, so that shift paths get hold repair too.
+# The test mode stays at 0: with it free, the reset bypass times rst_n and
+# apb_presetn from the bare clock edge, some 600 ps ahead of the built tree,
+# and hold repair would pad every reset path. The shift constraints time
+# those ports from the mean clock arrival instead.
+unset_case_analysis [get_ports scan_en]
+
+# Repair setup at SS, then hold at FF with a margin for routing. A trial on
+# a placement that misses its clock can bound setup repair by the share of
+# failing endpoints (SETUP_REPAIR_TNS, percent) and the passes on each.
+set setup_bound [list -repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]]
+if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
+    lappend setup_bound -max_passes $::env(SETUP_REPAIR_PASSES)
+}
+repair_timing -setup -setup_margin 10 {*}$setup_bound
+
+# Let hold repair slow setup paths. Without that it stopped after 184
+# buffers at -87 ps (RSZ-0064): it judges a driver by its worst load, and the
+# scan inputs that miss hold hang on flop outputs whose other loads have no
+# setup slack to give.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -allow_setup_violations
+
+# Legalize, and tie the new cells to the supplies
+detailed_placement -max_displacement {200 70}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Report in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+report_backend cts
+report_clock_tree cts [get_ports -filter "direction == input" {tx* rx*}] [get_ports -filter "direction == output" {tx* rx*}]
+
+# Give each group's mean clock arrival beside that of all registers: the
+# taps, the port subtree and each partition's registers
+set handle [open $build_dir/cts_clock.txt a]
+puts $handle [format "\n== Mean clock arrival by group, ps (partition view latency %.1f at SS, %.1f at FF)" \
+    [dict get $view_latencies slow] [dict get $view_latencies fast]]
+set final [group_arrivals]
+dict for {name scenes} $final {
+    set line [format "%s: SS %.1f, %+.1f off all registers; FF %.1f, %+.1f" $name \
+        [dict get $scenes slow] [expr {[dict get $scenes slow] - [dict get $final registers slow]}] \
+        [dict get $scenes fast] [expr {[dict get $scenes fast] - [dict get $final registers fast]}]]
+    puts $handle $line
+    puts "flow: clock $line"
+}
+close $handle
+
+write_stage cts

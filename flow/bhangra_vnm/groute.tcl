@@ -1,0 +1,63 @@
+# Top global routing
+
+source flow/bhangra_vnm/setup.tcl
+source flow/common/corners.tcl
+source flow/common/backend_report.tcl
+load_corners
+
+# Time the partitions at FF by their own fast view
+read_liberty -corner fast ${block_libs}_FF.lib
+define_scene fast -mode default -liberty [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
+
+read_stage cts
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Keep part of each layer free for the detailed router, most on M2 and M3
+# where the cell pins crowd the tracks
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$max_layer 0.2
+
+# Route globally; the router stops with an error on any overflow
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners groute_first ""
+
+# Repair on global-route parasitics with the scan enable free, and the test
+# mode at 0 for the reason given in the clock tree stage. Long nets into the
+# partitions are buffered by length, as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -max_wire_length 200
+global_route -start_incremental
+detailed_placement -max_displacement {200 70}
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_design.rpt
+
+# Repair setup, then hold to 13 ps at FF, the partition's margin at this
+# stage, letting hold repair slow setup paths as in the clock tree stage. A
+# trial on a placement that misses its clock can bound setup repair there too.
+estimate_parasitics -global_routing
+set setup_bound [list -repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]]
+if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
+    lappend setup_bound -max_passes $::env(SETUP_REPAIR_PASSES)
+}
+repair_timing -setup -setup_margin 5 {*}$setup_bound
+repair_timing -hold -hold_margin 13 -max_buffer_percent 50 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement {200 70}
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+# Report in the functional mode
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+report_backend groute
+report_clock_tree groute [get_ports -filter "direction == input" {tx* rx*}] [get_ports -filter "direction == output" {tx* rx*}]
+
+# Check antennas. The ASAP7 technology LEF has no antenna rules and the kit
+# no diode cell, so there is nothing to repair unless the kit changes.
+check_antennas -report_file $build_dir/groute_antennas.txt
+write_stage groute

@@ -57,6 +57,8 @@ Debian package `rumur`.
 | `make test` | the CI run: model tests, both benches with coverage and mutants, the partition flow through placement with its checks, and the early sign-off of both levels |
 | `make partition`, `make top` | synthesis, floorplan, power grid, pins and placement of a level |
 | `make partition-final` | the partition's clock tree, routing, fill and GDS |
+| `make top-final` | the top's clock tree, routing, fill and GDS, on the routed partition's views |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours, outside CI) |
 | `make model` | the Murphi models of relocation and of the bank pipeline (outside CI) |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of a level |
 
@@ -81,7 +83,11 @@ run repeats exactly.
 - The top has no clock tree or routing yet. The partition's margins at
   sign-off are thin (+6 ps setup, +1.4 ps hold), and about 5,900 hold buffers
   mend scan paths that chains stitched before the clock tree cross.
-- The top's IR drop and gate-level simulation, the scan shift simulation
-  through every chain, the four-state simulation after reset and flat timing
-  across the hierarchy have not been run. The partition's gate-level runs
-  passed in P6.
+- The project's own sign-off checks exist and run through `make signoff`
+  (scan shift through every chain, four-state run after reset with a lookup
+  on every port, layout targets, flat timing). The scan shift and four-state
+  runs pass on the routed partition and the placed top (run T8). The top's
+  layout check, flat timing, IR drop, gate-level simulation and whole
+  sign-off run wait for the routed top.
+- RTL freeze has not been declared, since the top is not routed and the
+  partition's outline does not yet give 53% on its routed database.
