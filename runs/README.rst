@@ -192,4 +192,4 @@ while it ran.
      - not removed after 24 extra iterations
      - not routed
      - 71,958 cells, 11,428.6 um2
-     - this record's commit
+     - 6089b48
