@@ -49,3 +49,18 @@ east macros' supply pins by 0.04 um only, as the strap at x = 17.712 um
 already did for the west macros, so each macro of the east pairs now also
 misses one VDD strap connection. Not run on P7: the GDS, the IR drop, power,
 the decks, the FF corner after extraction, and a sign-off run.
+
+The top was then placed once on the views of this partition, with the
+scripts of commit 74d1a07, as a check that the longer strip still closes.
+The strip grows to 1,135.9 x 182.0 um (6.2 : 1), and placement met the
+period::
+
+    stage place, corner SS, ideal clocks
+    wns max 0.00
+    tns max 0.00
+    worst slack max 4.12
+    max slew violations 74
+    standard cells 56606, 10093.5 um2
+
+That top placement is not a run of the committed outline, and the top's
+clock tree has not been built on it.
