@@ -335,10 +335,13 @@ proc flow_max_layer {setup_file} {
 }
 
 if {$level eq "vnm_partition"} {
-    # Check utilization: standard cells, taps and macros over the core
+    # Check utilization: standard cells, taps and macros over the core. The
+    # 53% holds for the routed partition, and the clock tree and its hold
+    # repair add 3.2 points after placement (run P8), so the placed partition
+    # must come within 49.8 +/- 1.
     set core_area [expr {double([$core dx]) * [$core dy]}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    check {abs($utilization - 53.0) <= 1.0} "utilization [format %.2f $utilization]% within 53 +/- 1"
+    check {abs($utilization - 49.8) <= 1.0} "placed utilization [format %.2f $utilization]% within 49.8 +/- 1"
 
     # Check macro count and orientation: TX row north of the midline, RX row south and mirrored,
     # the west macro of each pair facing east into its column

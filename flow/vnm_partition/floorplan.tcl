@@ -7,8 +7,9 @@ read_views
 read_verilog $build_dir/synth.v
 link_design $design
 
-# Size the outline for 53% utilization of the placed partition
-set die_width 123.0
+# Size the outline for 53% utilization of the routed partition. Placement
+# leaves it near 49%, and the clock tree and hold buffers add about three points.
+set die_width 132.3
 set die_height 129.6
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
