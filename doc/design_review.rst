@@ -6,7 +6,8 @@ through it: ordinary operation, limits, errors and mode changes, and the
 budgets. Each row gives the failing case, its severity, the change made (or the
 reason for none) and the test or run that covers it. The bench runs are those
 of ``tb/bhangra_vnm_tb.v`` (``+test=NAME``) unless the partition bench is
-named. DR-18 came from a second reading of the plan.
+named. DR-18 came from a second reading of the plan, and DR-19 to DR-25 from
+a review of the floorplan change that followed the first routed runs.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,8 @@ named. DR-18 came from a second reading of the plan.
    * - DR-15
      - The bands were sized on an undercount of their wires.
      - low
-     - The bands are 25 um and the strip about 1,060 by 180 um.
+     - The bands are 25 um and the strip about 1,060 by 180 um (1,205.9 by
+       182.0 um since DR-22).
      - The top's global-route congestion map
    * - DR-16
      - The ``apb_pclk`` scan chain had no port.
@@ -158,3 +160,66 @@ named. DR-18 came from a second reading of the plan.
        the next retry.
      - Bench run ``relocation`` (nine keys sharing both buckets, then
        commands that must start and finish within the bound)
+   * - DR-19
+     - With the partition widened to 132.3 um so that the routed partition
+       meets 53%, the placed partition measures 49.21%, and the CI floorplan
+       check, which held the placed partition to 53 +/- 1%, fails on every
+       landing. No width meets both, since routing adds 3.2 to 3.9 points.
+     - high
+     - The 53% is judged on the routed partition by the layout check. CI
+       holds the placed partition to 49.8 +/- 1%, the target less the 3.2
+       points that run P8 added after placement.
+     - ``make ci-flow`` (``check_floorplan.tcl``, which fails on the placed
+       partition of run P0 at 52.98%); ``check-layout-partition`` on run P8
+       (52.41%)
+   * - DR-20
+     - The longest crossbar run grows to about 600 um (middle of the column
+       to the lookup pins of ``u_part0``) against the planned 470 um. The
+       placer puts the response repeaters for ``u_part0`` beside it, so
+       440 to 490 um of wire shares a cycle with the reorder buffer's write
+       (placed slack +2.5 ps with ideal clocks), and 5% OCV on about 680 ps
+       of insertion costs about 60 ps.
+     - high
+     - None yet. The clock tree stage's setup repair and the routed setup
+       decide. The fallbacks are a placement region for those repeaters at
+       the column's edge, or a 13th pipeline cycle within the 14-cycle
+       limit.
+     - Setup at SS after the clock tree and at sign-off on the reorder
+       buffer and update engine paths (run T11)
+   * - DR-21
+     - The bump grid fed M9 only up to x = 1,023.5 um, the end of the old
+       strip, so ``u_part7`` and half of ``u_part6`` had no bump above them.
+     - medium
+     - ``scripts/bump_grid.py`` takes the new core edge and admits every
+       site whose pad lies inside the core (28 columns).
+     - The top's IR-drop check in the sign-off run
+   * - DR-22
+     - The strip's aspect is 6.6 : 1 (1,205.9 by 182.0 um) against about
+       six, and the TX and RX pin spans grow from 48 to 118 um.
+     - medium
+     - None. The column width follows from global routing (run T10, where
+       90 um still overflowed). The strip's size goes to chip integration
+       with the pin order. A 130.9 um partition (about 53.0% routed) would
+       give 6.56 : 1.
+     - Layout check (aspect 5 to 7); run T10
+   * - DR-23
+     - The routed partition's 52.41% is 0.41 points above the band's lower
+       edge, so a fall of about 44 um2 in synthesized area leaves the band.
+     - low
+     - The floorplan document states the uneven margin, and the width is set
+       again if the RTL changes before freeze.
+     - ``check-layout-partition``
+   * - DR-24
+     - The test ports were placed 1.17 um from ``u_part7``, the geometry
+       that stopped the APB clock's global route on the west edge.
+     - low
+     - The test pins, like the APB pins, stand beside the north band.
+     - Top detailed-route DRC; layout check (pin sides)
+   * - DR-25
+     - Figures in the documents described the old outline (a 123 by 127 um
+       partition, a 470 um run), and the band wires were undercounted (743
+       at the column's west edge in the north band, not about 480).
+     - low
+     - The documents were corrected. About 915 M4 and M6 tracks, with M2,
+       hold the wires.
+     - The top's global-route congestion map (run T11)

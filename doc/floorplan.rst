@@ -3,7 +3,7 @@ Floorplan
 
 Bhangra-VNM is a strip of eight identical bank partitions between a north
 band that carries the transmit pipeline and a south band that carries the
-receive pipeline. A 50 um column in the middle of the strip holds the hashes,
+receive pipeline. A 120 um column in the middle of the strip holds the hashes,
 issue logic, reorder buffers, stashes and update engine. This document gives
 the sizes that the flow scripts use and shows how they were derived. The
 scripts are ``flow/vnm_partition/floorplan.tcl``, ``pins.tcl`` and ``pdn.tcl``
@@ -16,20 +16,21 @@ Partition
 Outline
 ~~~~~~~
 
-The partition outline is 123.0 by 129.6 um. The core is inset by 1.08 um on
-every side, which is four rows and twenty sites, so the core is 120.798 by
-127.44 um (15,394.5 um2).
+The partition outline is 132.3 by 129.6 um. The core is inset by 1.08 um on
+every side, which is four rows and twenty sites, so the core is 130.14 by
+127.44 um (16,585.0 um2).
 
-The width follows from the macro rows. Each row holds four ``fakeram_256x64``
-macros (16.72 by 42.0 um) as two facing pairs around a 20 um logic column, so
-a row needs 4 x 16.72 + 2 x 20 = 106.88 um. The remaining 13.9 um form a
-channel between the two pairs, with the backs of the macros on both sides.
+Each macro row holds four ``fakeram_256x64`` macros (16.72 by 42.0 um) as two
+facing pairs around a 20 um logic column, so a row needs 4 x 16.72 + 2 x 20 =
+106.88 um. The remaining 23.3 um form a channel between the two pairs, with
+the backs of the macros on both sides, and the logic bands use it.
 
-The height is set from synthesis so that the placed partition reaches 53%
-utilization, counted as standard cells, taps and macros over the core, with
-fill and decap left out. The eight macros take 5,617.9 um2. The synthesized
-netlist has 1,972.3 um2 of standard cells (12,042 cells, 3,903 flops), and the
-placed partition has 2,538.6 um2:
+The outline is set so that the routed partition reaches 53% utilization,
+counted as standard cells, taps and macros over the core, with fill and decap
+left out. The eight macros take 5,617.9 um2. The synthesized netlist has
+1,972.3 um2 of standard cells (12,042 cells, 3,903 flops). Placement adds the
+scan flops, taps and buffers, and the clock tree and its hold repair add about
+5,300 cells more:
 
 .. list-table:: Standard-cell area of the partition
    :header-rows: 1
@@ -40,25 +41,27 @@ placed partition has 2,538.6 um2:
      - 1,972.3
    * - scan flops (SDFH in place of DFFHQN, 0.073 um2 each)
      - 284.5
-   * - 2,532 tap and end cells
-     - 73.8
-   * - port buffers, repair and scan-enable buffers, ties
-     - 208.0
+   * - tap and end cells, port buffers, repair and scan-enable buffers, ties
+     - 286.0
    * - placed total
-     - 2,538.6
+     - 2,542.8
+   * - clock tree, hold buffers and routing repair
+     - about 530
 
-The core that gives 53% is (2,538.6 + 5,617.9) / 0.53 = 15,390 um2. With the
-core width fixed at 120.798 um, the core height is 127.4 um, which is 472
-rows, and the outline height is 129.6 um. The placed partition measures
-52.98%. The placed area is about 1.29 times the synthesized area, so if the
-synthesized standard-cell area moves by more than about 115 um2 either way,
-the utilization leaves the 53 +/- 1% band, and you must set the height again
-in ``floorplan.tcl``. The outline is fixed when the RTL is frozen.
+The height of 129.6 um came first, from the placed area of the first
+synthesis, and the strip keeps it. The first outline, 123.0 um wide, gave
+52.98% at placement (run P0) but 56.93% once routed (run P6), because the
+clock tree and about 6,000 hold buffers came after the figure that set it.
+The width was then raised to 132.3 um (2,450 sites). The partition measures
+49.21% placed and 52.41% routed (runs P7 and P8). If the synthesized
+standard-cell area moves by more than about 100 um2, the routed utilization
+leaves the 53 +/- 1% band, and you must set the width again in
+``floorplan.tcl``.
 
 .. figure:: images/vnm_partition_placed.png
    :width: 60%
 
-   The placed partition of run P0, drawn by ``flow/common/image.tcl`` and
+   The placed partition of run P0 (123.0 um wide), drawn by ``flow/common/image.tcl`` and
    scaled down. The TX row lies above the midline and the RX row below it.
 
 Macros
@@ -176,11 +179,21 @@ Top level
 Outline
 ~~~~~~~
 
-The strip is 8 x 123.0 um of partitions, six channels of 4.2 um, and the
-50 um column, so its core is 1,059.2 um wide. Its height is the partition
-(129.6 um) and two bands of 93 rows (25.11 um), rounded up to the row grid, so
-its core is about 180 um tall. The core is inset by 1.08 um, as in the
-partition. The script takes the partition's size from its abstract.
+The strip is 8 x 132.3 um of partitions, six channels of 4.2 um, and the
+120 um column, so its core is 1,203.7 um wide and the die 1,205.9 um. Its
+height is the partition (129.6 um) and two bands of 93 rows (25.11 um),
+rounded up to the row grid, so the die is 182.0 um tall, and the strip's
+aspect is 6.6 : 1. The core is inset by 1.08 um, as in the partition. The
+script takes the partition's size from its abstract.
+
+The column width follows from the top's logic. The plan sized a 50 um column
+for about 16,000 logic cells, and the first synthesis gave 44,500 cells with
+10,500 flops (about 10,100 um2 placed). In a 50 um column that logic spread
+into the bands beside it, where every net to the west and east partitions
+must pass, and global routing overflowed there: 15,439 overflows on the
+placed top of run P7, 96% within 60 um west of the column. A 90 um column
+left 832, at the corners where the column meets the south band, and a 120 um
+column none beyond the APB clock's pin (run T10).
 
 .. list-table:: Regions of the strip
    :header-rows: 1
@@ -197,7 +210,7 @@ partition. The script takes the partition's size from its abstract.
      - ``u_part0`` to ``u_part3`` west of the column, ``u_part4`` to
        ``u_part7`` east of it, all R0
    * - center column
-     - 50 um wide, between the bands
+     - 120 um wide, between the bands
      - hashes, issue, reorder buffers, stashes, update engine, counters
    * - south band
      - full width, 25.1 um
@@ -226,12 +239,19 @@ Pins
    * - ``rx0_*`` and ``rx1_*``, as on the north edge
      - south
      - M5, M7
-   * - ``apb_*``, including ``apb_pclk`` and ``apb_presetn``
+   * - ``apb_*``, including ``apb_pclk`` and ``apb_presetn``, beside the
+       north band
      - west
      - M4, M6
-   * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``,
+       beside the north band
      - east
      - M4, M6
+
+The APB and test pins stay beside the north band. Beside the partition row
+they would be 1.1 um from ``u_part0`` or ``u_part7``, and their nets could
+leave only across it. On the placed tops of run T10 the APB clock from such a
+pin was the only net that global routing could not place.
 
 Power grid
 ~~~~~~~~~~

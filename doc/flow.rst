@@ -237,16 +237,17 @@ Partition budgets
 
 Every partition input is registered at its pin and every output comes from a
 register, so a boundary path has one register at each end and the wire between
-them. On the top side that register is a repeater in a band. The request
-repeater for way 0 sits between ``u_part1`` and ``u_part2``, and the farthest
-lookup pin it drives is on ``u_part0``, about 250 um west and 12 um south of
-it. With buffered M4 and M6 wire at about 0.45 ps/um at SS, that takes about
-115 ps, and the repeater's clock-to-output about 60 ps. The response repeaters
-see the same distance in the other direction, and the update engine in the
-column reaches ``u_part0`` over about 500 um, or about 285 ps.
+them. On the top side that register is a repeater in a band, and the placer
+puts it where its timing is best. On the placed top of run T10 the request
+repeaters for way 0 sit at the column's west edge, so the farthest lookup pin
+they drive, on ``u_part0``, is about 580 um away. With buffered M4 and M6 wire
+at about 0.45 ps/um at SS, that takes about 260 ps, and the repeater's
+clock-to-output about 60 ps. The response repeaters for ``u_part0`` sit beside
+it, and the update engine in the column reaches ``u_part0`` over about 580 um,
+or about 320 ps.
 
 The partition gives the top 650 ps of each cycle on every port, inputs and
-outputs alike, which covers the longest of these with about 360 ps to spare
+outputs alike, which covers the longest of these with about 300 ps to spare
 for the skew between the top's tree and the partition's, detours and derates.
 The partition keeps 909 - 27 - 650 = 232 ps for its own side of the pin. Its
 input registers need about 66 ps of setup at the pin (the SS view), and its
@@ -282,7 +283,7 @@ Checks
        grid or overlapping, a ``check_placement`` error, a supply pin off its
        net, a ``check_power_grid`` error
    * - ``scripts/check_floorplan.tcl``
-     - utilization outside 53 +/- 1%, missing halos or hold-buffer strips,
+     - placed utilization outside 49.8 +/- 1% (53% routed), missing halos or hold-buffer strips,
        macro orientation or column width, a pin on the wrong edge or above the
        top layer, supply pins off their layer, the routing layer limit, a plain
        flop, a scan flop whose SE is not on ``scan_en``, a chain that is open,

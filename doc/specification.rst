@@ -220,21 +220,23 @@ transmit pipeline to the north and the receive pipeline to the south.
      - TX port logic at the center, TX request and response crossbar with its
        repeaters, APB slave at the west end
    * - partition row
-     - 127 um tall
+     - 129.6 um tall
      - partitions 0 to 3 west of the center column, 4 to 7 east of it, plain
        channels of 4 um
    * - center column
-     - 50 um wide, full height
+     - 120 um wide, full height
      - hashes, issue, reorder buffers, stashes, update engine, counters
    * - south band
      - full width, 25 um
      - RX port logic at the center, RX crossbar and repeaters
 
 TX pins sit on the north edge above the center column, RX pins on the south
-edge below it, and the APB pins on the west edge. ``clk`` and ``rst_n`` enter
-at the middle of the north edge, and the test ports on the east edge. Way 0
-requests go west and way 1 requests go east, so the longest crossbar run is
-about 470 um, covered by the request and response repeater stages.
+edge below it, and the APB pins on the west edge beside the north band.
+``clk`` and ``rst_n`` enter at the middle of the north edge, and the test
+ports on the east edge beside the north band. Way 0
+requests go west and way 1 requests go east, so the longest crossbar run,
+from the middle of the column to the lookup pins of ``u_part0``, is about
+600 um, covered by the request and response repeater stages.
 
 Top routing uses M1 to M7, and M7 runs vertically in ASAP7, so the top cannot
 route along the strip over a partition. The bands carry the crossbars for that
@@ -244,8 +246,11 @@ update request and response (about 135) and the APB command link (about 80),
 about 450 in all and 480 with margin. A 25 um band holds 520 M4 tracks (48 nm
 pitch) and 390 M6 tracks (64 nm pitch), about 900 horizontal tracks, which
 leaves room for the routing reduction, the clock trunks and the via stacks.
+The placed top of run T10 has more: 743 wires cross the column's west edge in
+the north band and 671 in the south band, most of the excess in the update
+response. Global routing found room for them on M2, M4 and M6.
 
-A partition is about 123 by 127 um. The ``fakeram_256x64`` macro is 16.72 um
+A partition is 132.3 by 129.6 um. The ``fakeram_256x64`` macro is 16.72 um
 wide and 42 um tall, with all its pins on one edge in M4 (read data in the
 lower 18 um, control at the top). The TX macros form a row just north of the
 partition's midline and the RX macros a row just south of it, with the RX row
@@ -262,7 +267,7 @@ The outline is set from the first synthesis so that each partition reaches 53%
 utilization (standard cells, taps and macros over the core, fill and decap
 excluded). The eight macros take 8 x 688 = 5,504 um2. The floorplan document
 (``doc/floorplan.rst``) gives the measured cell area and the outline that
-follows from it: 123.0 by 129.6 um for the partition, and a strip of 1,061.5
+follows from it: 132.3 by 129.6 um for the partition, and a strip of 1,205.9
 by 182.0 um.
 
 Sizes
@@ -294,9 +299,9 @@ range, which comes nearest the plan. The planned sizes are now these.
 
 The top is larger than planned, mostly in the reorder buffers and their
 eight-way result writes, and stays within the size check's 1.5 times the
-specification's figure. The top's logic does not fit the 50 um column at 60%
-density, so the placer spreads the column's logic into the bands near the
-center.
+specification's figure. The center column is therefore 120 um wide rather
+than the planned 50 um, because beside a 50 um column the top's logic spread
+into the bands, where global routing overflowed.
 
 Clocks, power and budgets
 -------------------------
@@ -319,8 +324,9 @@ partition and 1.5% at the top, and each macro counts at 1.2 mW.
 
 The supply enters through bumps on a grid of 43.2 by 45.5 um over the strip,
 with ``VDD`` and ``VSS`` alternating like a chess board, so that the bumps of
-one rail are about 61 um apart. The sites stand at x = 21.6 + 43.2 j and at
-y = 22.75, 68.25, 113.75 and 159.25 um, and the site at column j and row r
+one rail are about 61 um apart. The sites stand at x = 21.6 + 43.2 j, for
+every j whose pad lies within the core (j = 0 to 27 on the 1,205.9 um strip),
+and at y = 22.75, 68.25, 113.75 and 159.25 um, and the site at column j and row r
 carries ``VDD`` when j + r is even. Each bump's 16 um pad lands on the M9
 strap of its rail nearest the site, and the top's IR-drop analysis feeds that
 strap at five points across the pad. ``scripts/bump_grid.py`` writes these

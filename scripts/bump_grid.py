@@ -4,7 +4,7 @@ import sys
 
 # Strip and M9 straps, in um, as flow/bhangra_vnm/pdn.tcl lays them
 CORE_LEFT = 1.08
-CORE_RIGHT = 1060.398
+CORE_RIGHT = 1204.794
 STRAP_PITCH = 21.6
 STRAP_FIRST = {"VDD": 8.28, "VSS": 5.08}
 
@@ -15,6 +15,7 @@ SITE_FIRST_X = 21.6
 ROWS_Y = [22.75, 68.25, 113.75, 159.25]
 
 # Feed points on the strap under each 16 um pad
+PAD_WIDTH = 16.0
 PAD_POINTS = [-7.0, -3.5, 0.0, 3.5, 7.0]
 
 
@@ -28,7 +29,7 @@ def main():
     sources = {"VDD": [], "VSS": []}
     column = 0
     x = SITE_FIRST_X
-    while x < CORE_RIGHT - SITE_PITCH_X / 2:
+    while x + PAD_WIDTH / 2 <= CORE_RIGHT:
         for row, y in enumerate(ROWS_Y):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
             strap = nearest_strap(net, x)

@@ -7,15 +7,18 @@ read_views
 read_verilog $build_dir/synth.v
 link_design $design
 
-# Size the strip: two 25 um bands around the partition row, and a 50 um
-# column between partitions 3 and 4. The channels are 4.2 um and the core has
+# Size the strip: two 25 um bands around the partition row, and a 120 um
+# column between partitions 3 and 4. The column holds most of the top's
+# logic. Beside a 50 um column that logic spread into the bands, and global
+# routing overflowed there, where every net to the west or east partitions
+# must pass. The channels are 4.2 um and the core has
 # two spare sites, so that the channels stay at 4 um or more and the last
 # partition stays inside the core once place_macro has put each on track.
 set partition [[ord::get_db] findMaster vnm_partition]
 set partition_width [expr {[$partition getWidth] / 1000.0}]
 set partition_height [expr {[$partition getHeight] / 1000.0}]
 set channel 4.2
-set column_width 50.0
+set column_width 120.0
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
