@@ -1,4 +1,4 @@
-# Partition back end: clock tree, routing, fill and GDS
+# Partition back end: clock tree, routing, routing repair, fill and GDS
 
 .PHONY: partition-cts partition-route partition-final partition-gds
 
@@ -17,9 +17,11 @@ partition-final: $(PARTITION)/final.gds $(PARTITION)/final.png
 $(PARTITION)/cts.stamp: $(PARTITION)/place.odb $(BACKEND_COMMON) flow/vnm_partition/cts.tcl
 $(PARTITION)/groute.stamp: $(PARTITION)/cts.odb $(BACKEND_COMMON) flow/vnm_partition/groute.tcl
 $(PARTITION)/droute.stamp: $(PARTITION)/groute.odb $(BACKEND_COMMON) flow/vnm_partition/droute.tcl
-$(PARTITION)/final.stamp: $(PARTITION)/droute.odb $(BACKEND_COMMON) flow/vnm_partition/final.tcl
+$(PARTITION)/eco.stamp: $(PARTITION)/droute.odb $(BACKEND_COMMON) flow/vnm_partition/eco.tcl
+$(PARTITION)/final.stamp: $(PARTITION)/eco.odb $(BACKEND_COMMON) flow/vnm_partition/final.tcl
 
 $(PARTITION)/droute.odb: private override THREADS := $(ROUTE_THREADS)
+$(PARTITION)/eco.odb: private override THREADS := $(ROUTE_THREADS)
 
 
 # Draw the routed partition

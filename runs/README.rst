@@ -103,6 +103,36 @@ while it ran.
      - 0 router violations
      - 52.41%
      - 38d24a6 with ``die_width`` 132.3
+   * - `P8 <P8-outline-signoff.rst>`_
+     - vnm_partition
+     - sign-off, FAIL (routing: 1 corner spacing on M3; record)
+     - +9.0 (sign-off)
+     - 0
+     - +1.7 (sign-off, FF)
+     - 0
+     - 1 (sign-off routing check), 0 (router)
+     - 2,998.1 um2 of cells, 52.41%
+     - 6d8be21
+   * - `P9 <P9-routing-repair.rst>`_
+     - vnm_partition
+     - sign-off, FAIL (record only, before ``runs/signoff.csv`` was written for the new outline)
+     - +9.0 (sign-off)
+     - 0
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0
+     - 2,998.1 um2 of cells, 52.41%
+     - this record's commit
+   * - `T10 <T10-column-width.rst>`_
+     - bhangra_vnm
+     - place and global-route probe, columns of 50, 90 and 120 um
+     - +4.1, +0.3, +1.0 (ideal clocks)
+     - 0
+     - +12.9, +13.3, +12.8 (ideal clocks)
+     - 15,439; 832; 914 (all on ``apb_pclk``)
+     - not routed
+     - 56,606, 57,368, 58,200 cells
+     - 43dcc5b, column width varied
    * - `T1 <T1-first-top-placement.rst>`_
      - bhangra_vnm
      - place

@@ -1,7 +1,7 @@
 # Partition final views and reports
 
 source flow/vnm_partition/setup.tcl
-read_stage droute
+read_stage eco
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches
