@@ -348,19 +348,35 @@ Top clock tree and routing
 partition's layout merged in. The clock stage builds the tree of the plan by
 hand: a root buffer in the north band above the center column, trunks of
 ``BUFx12`` repeaters every 88 um east and west along both bands and down the
-column, a buffer under each repeater for the registers around it, a subtree
-beside the root for the port registers, and each partition's ``clk`` pin on
-the north trunk ahead of the taps. The tree builder then builds only the
-local trees (``clock_tree_synthesis -clk_nets``). Delay stages bring each
-group of registers, and each partition's registers (its pin plus the 263 ps
-at SS that its view reports), to the latest group at SS, after which setup
-is repaired at SS and hold at FF. The partition views come from the routed
+column, a buffer under each repeater for the registers around it and another
+for its clock gates, a subtree beside the root for the port registers, and
+each partition's ``clk`` pin on the north trunk ahead of the taps. The tree
+builder then builds only the local trees (``clock_tree_synthesis
+-clk_nets``), without wider wiring. The partition views come from the routed
 partition, one corner a session (``make views``).
 
-Run T9 is the first pass: setup met to -1.1 ps after the tree, hold repair
-did not converge on about 10,900 scan and register endpoints, and global
-routing did not remove its overflow. ``runs/T9-top-clock-tree.rst`` gives
-the figures and the next steps.
+Delay stages (``BUFx2``) then balance the tree by measurement in three
+passes. The first brings each tap's group of registers and the port subtree
+to the latest of them at SS. The second does the same for each clock gate's
+registers, because the tree builder gives a gate's branch one to three buffer
+levels by its load, and gated registers under one tap came up to 100 ps
+apart. The third sets each partition's registers (its pin plus the latency
+that its view reports, 248 ps at SS) against the mean of all registers at SS
+and FF. Each group's step is measured on its second stage, since the first
+stage also takes the wire off its driver and adds less.
+
+The scan chains are then stitched again in clock-group order
+(``flow/bhangra_vnm/restitch.tcl``). Stitched by location, a chain changed tap
+about 240 times. Every such hop diverges from the next near the root, and
+the 5% derate on the 600 ps of tree below the divergence takes about 60 ps of
+hold from a path whose data delay is one clock-to-output. The new order keeps
+each chain's members, its partition's segment and its out-and-back course,
+and visits every tap and clock gate once on each leg, which leaves 13 to 29
+tap changes a chain. Setup is then repaired at SS and hold at FF, with the
+kit's hold buffers (``HB1xp67``, ``HB2xp67``) freed from the don't-use list.
+
+Run T9 is the first pass, on the 50 um column, and T10 the column's width.
+``runs/`` gives the figures of each.
 
 Not yet done
 ~~~~~~~~~~~~

@@ -3,6 +3,7 @@
 source flow/bhangra_vnm/setup.tcl
 source flow/common/corners.tcl
 source flow/common/backend_report.tcl
+source flow/bhangra_vnm/restitch.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view. load_corners leaves the
@@ -213,8 +214,12 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+# The local trees take no wider wiring. With the tree builder's rule on its
+# 1,032 nets, global routing spent its overflow rounds taking the rule off
+# again, a few nets at a time, in the crowded center column.
 clock_tree_synthesis \
     -clk_nets [join $tree_nets " "] \
+    -apply_ndr none \
     -buf_list $buffer_cell \
     -root_buf $buffer_cell \
     -sink_clustering_enable
@@ -260,25 +265,30 @@ set view_latencies [dict create slow [view_latency ${block_libs}_SS.lib] fast [v
 puts [format "flow: partition view latency %.1f ps at SS, %.1f ps at FF" \
     [dict get $view_latencies slow] [dict get $view_latencies fast]]
 
-# Name the tap or subtree above each clk register
-set groups {}
-dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
-    set group ""
-    for {set depth 0} {$group eq ""} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $depth > 40} {
-            error "no tap above [get_full_name $pin]"
+# Name the group above each clk register: the nearest of the given buffers
+# or clock gates on its clock path
+proc map_groups {stops} {
+    global groups
+    set groups {}
+    dict for {pin scenes} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+        set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+        set group ""
+        for {set depth 0} {$group eq ""} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || $depth > 40} {
+                error "no tap above [get_full_name $pin]"
+            }
+            set inst [$driver getInst]
+            if {[dict exists $stops [$inst getName]]} {
+                set group [$inst getName]
+            } else {
+                set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+            }
         }
-        set name [[$driver getInst] getName]
-        if {[dict exists $sink_buffers $name]} {
-            set group $name
-        } else {
-            set net [[[$driver getInst] findITerm [expr {[string match ICG* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]] getNet]
-        }
+        dict set groups $pin $group
     }
-    dict set groups $pin $group
 }
+map_groups $sink_buffers
 
 # Mean clock arrival of each group of registers and of each partition's
 # registers (its clk pin and the view's latency), and of all registers
@@ -314,9 +324,10 @@ set delay_index 0
 proc insert_delays {counts} {
     global delay_cell delay_index
     dict for {buffer count} $counts {
-        lassign [pin_center [$buffer findITerm Y]] x y
+        set output [$buffer getFirstOutput]
+        lassign [pin_center $output] x y
         for {set index 0} {$index < $count} {incr index} {
-            set net [[$buffer findITerm Y] getNet]
+            set net [$output getNet]
             set loads {}
             foreach iterm [$net getITerms] {
                 if {[$iterm isInputSignal]} {
@@ -336,31 +347,46 @@ proc insert_delays {counts} {
     estimate_parasitics -placement
 }
 
-# Delay each early group by whole stages, from the stage delay measured on
-# one stage, so that the group comes nearest its targets. A group with a
-# target at FF as well is set for the least squared error of both scenes.
+# Delay each early group by whole stages so that it comes nearest its
+# targets, a group with a target at FF as well for the least squared error
+# of both scenes. The step is measured on the second stage, because the
+# first one also takes the wire off its driver and adds less: taken from the
+# first, the step came out a third of the true one, and the groups overshot
+# by hundreds of ps.
 proc balance_groups {buffers targets} {
-    set before [group_arrivals]
     set counts {}
-    dict for {name buffer} $buffers {
-        if {[dict get $targets $name slow] - [dict get $before $name slow] >= 10.0} {
-            dict set counts $buffer 1
+    set total 0
+    set arrivals [group_arrivals]
+    for {set stage 0} {$stage < 2} {incr stage} {
+        set more {}
+        dict for {name buffer} $buffers {
+            if {$stage > 0 && ![dict exists $counts $buffer]} {
+                continue
+            }
+            if {[dict get $targets $name slow] - [dict get $arrivals $name slow] >= 10.0} {
+                dict set more $buffer 1
+                dict incr counts $buffer
+                incr total
+            }
+        }
+        insert_delays $more
+        set arrivals [group_arrivals]
+        if {$stage == 0} {
+            set first $arrivals
         }
     }
-    insert_delays $counts
-    set total [dict size $counts]
     for {set round 0} {$round < 2} {incr round} {
         set now [group_arrivals]
         set more {}
         dict for {name buffer} $buffers {
-            if {![dict exists $counts $buffer]} {
+            if {![dict exists $counts $buffer] || [dict get $counts $buffer] < 2} {
                 continue
             }
-            set stages [dict get $counts $buffer]
+            set stages [expr {[dict get $counts $buffer] - 1}]
             set numerator 0.0
             set denominator 0.0
             dict for {scene target} [dict get $targets $name] {
-                set step [expr {max(1.0, ([dict get $now $name $scene] - [dict get $before $name $scene]) / $stages)}]
+                set step [expr {max(3.0, ([dict get $now $name $scene] - [dict get $first $name $scene]) / $stages)}]
                 set numerator [expr {$numerator + $step * ($target - [dict get $now $name $scene])}]
                 set denominator [expr {$denominator + $step * $step}]
             }
@@ -379,29 +405,57 @@ proc balance_groups {buffers targets} {
     return $total
 }
 
-# Balance the taps and the port subtree at SS to the latest of the groups,
-# allowing the latest partition to sit 15 ps ahead there. Then set each
-# partition against the mean of all registers at both corners, because the
-# views' latency shrinks less than the top's tree from SS to FF.
+# Balance the taps and the port subtree at SS to the latest of them, allowing
+# the latest partition to sit 15 ps ahead there
 set before [group_arrivals]
 set target 0.0
+set register_buffers {}
 dict for {name buffer} $sink_buffers {
     if {[dict exists $before $name]} {
         set target [expr {max($target, [dict get $before $name slow])}]
+        dict set register_buffers $name $buffer
     }
 }
 foreach iterm $partition_pins {
     set target [expr {max($target, [dict get $before [[$iterm getInst] getName] slow] + 15.0)}]
 }
-set register_buffers {}
 set register_targets {}
-dict for {name buffer} $sink_buffers {
-    if {[dict exists $before $name]} {
-        dict set register_buffers $name $buffer
-        dict set register_targets $name [dict create slow $target]
-    }
+dict for {name buffer} $register_buffers {
+    dict set register_targets $name [dict create slow $target]
 }
 set register_stages [balance_groups $register_buffers $register_targets]
+
+# Balance each clock gate's registers, and the free registers of each tap,
+# to the latest of them. The tree builder gives a gate's branch one to three
+# buffer levels by its load, so gated registers under one tap came up to
+# 100 ps apart at FF, and scan hops between them missed hold by up to 86 ps
+# at SS.
+set gate_cells {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_cells [$inst getName] $inst
+    }
+}
+map_groups [dict merge $sink_buffers $gate_cells]
+set before [group_arrivals]
+set gate_target $target
+set gate_buffers {}
+dict for {name buffer} [dict merge $sink_buffers $gate_cells] {
+    if {[dict exists $before $name]} {
+        set gate_target [expr {max($gate_target, [dict get $before $name slow])}]
+        dict set gate_buffers $name $buffer
+    }
+}
+set gate_targets {}
+dict for {name buffer} $gate_buffers {
+    dict set gate_targets $name [dict create slow $gate_target]
+}
+set gate_stages [balance_groups $gate_buffers $gate_targets]
+puts [format "flow: %d delay stages balance %d gate and tap groups to %.1f ps at SS" \
+    $gate_stages [dict size $gate_buffers] $gate_target]
+
+# Set each partition against the mean of all registers at both corners,
+# because the views' latency shrinks less than the top's tree from SS to FF
 set registers [dict get [group_arrivals] registers]
 set partition_targets {}
 dict for {name buffer} $partition_buffers {
@@ -413,6 +467,15 @@ puts [format "flow: %d delay stages balance the register groups to %.1f ps at SS
 detailed_placement -max_displacement {200 70}
 estimate_parasitics -placement
 report_corners cts_built ""
+
+# Stitch each chain again in clock-group order, so that a scan hop rarely
+# leaves its tap. Stitched by location, a chain changed tap about 240 times,
+# and with the 5% derate on some 700 ps of clock tree below the root, 1,961 of
+# the 2,491 hold misses at FF were scan inputs (745 and 220 after this on the
+# tree of T9).
+restitch_chains
+detailed_placement -max_displacement {200 70}
+estimate_parasitics -placement
 
 # Repair with the scan enable free, so that shift paths get hold repair too.
 # The test mode stays at 0: with it free, the reset bypass times rst_n and
@@ -433,7 +496,9 @@ repair_timing -setup -setup_margin 10 {*}$setup_bound
 # Let hold repair slow setup paths. Without that it stopped after 184
 # buffers at -87 ps (RSZ-0064): it judges a driver by its worst load, and the
 # scan inputs that miss hold hang on flop outputs whose other loads have no
-# setup slack to give.
+# setup slack to give. Free the kit's hold buffers (HB) for it, which the
+# don't-use list bars with the other small cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -allow_setup_violations
 
 # Legalize, and tie the new cells to the supplies
@@ -458,7 +523,9 @@ dict for {name scenes} $final {
         [dict get $scenes slow] [expr {[dict get $scenes slow] - [dict get $final registers slow]}] \
         [dict get $scenes fast] [expr {[dict get $scenes fast] - [dict get $final registers fast]}]]
     puts $handle $line
-    puts "flow: clock $line"
+    if {![dict exists $gate_cells $name]} {
+        puts "flow: clock $line"
+    }
 }
 close $handle
 

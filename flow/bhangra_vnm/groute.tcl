@@ -44,6 +44,12 @@ if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
     lappend setup_bound -max_passes $::env(SETUP_REPAIR_PASSES)
 }
 repair_timing -setup -setup_margin 5 {*}$setup_bound
+
+# Free the kit's hold buffers (HB) for hold repair, which the don't-use list
+# bars with the other small cells. Each gives about twice a BUFx2's delay, so
+# the thousands of short paths between tap groups, which the 5% derate on
+# some 700 ps of clock tree makes miss by up to 60 ps, take half the cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 13 -max_buffer_percent 50 -allow_setup_violations
 global_route -start_incremental
 detailed_placement -max_displacement {200 70}
