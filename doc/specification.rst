@@ -270,6 +270,38 @@ excluded). The eight macros take 8 x 688 = 5,504 um2. The floorplan document
 follows from it: 132.3 by 129.6 um for the partition, and a strip of 1,205.9
 by 182.0 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5be8f1f, the last commit that changed ``rtl/``.
+From freeze on, an RTL change needs a reason from a report, a review or a
+failing test, and the commit that makes it names that reason. The outlines
+that go with the frozen RTL are these.
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+     - measured by
+   * - ``vnm_partition``
+     - 132.3 x 129.6
+     - 130.14 x 127.44 (inset 1.08)
+     - 52.41% routed, 49.21% placed
+     - runs P8 and P9, ``make check-layout-partition``
+   * - ``bhangra_vnm``
+     - 1,205.874 x 181.98
+     - 1,203.714 x 179.82 (inset 1.08)
+     - 68.13% placed, 68.71% after the clock tree (cells, taps and the
+       partitions' area over the core)
+     - run T11
+
+Utilization counts standard cells, taps and macros over the core, with fill
+and decap left out. The specification's 53% holds for each partition, and
+the strip has no utilization target of its own.
+
 Sizes
 -----
 

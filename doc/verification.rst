@@ -102,9 +102,10 @@ These figures come from ``make test`` on a clean clone of commit cde66db
      - 4 (its own pipeline)
      - 12
 
-The partition's whole sign-off run P6 (``runs/P6-signoff-pass.rst``) also ran
-the partition bench on the synthesized and the routed netlist, from three
-random starts and from all ones, and every run passed.
+The partition's whole sign-off runs P6 and P9 (``runs/P6-signoff-pass.rst``,
+``runs/P9-routing-repair.rst``) also ran the partition bench on the
+synthesized and the routed netlist, from three random starts and from all
+ones, and every run passed.
 
 Gate-level scan and reset runs
 ------------------------------
@@ -233,7 +234,7 @@ another macro model. The self-test uses it to run the kit's own model.
    * - level
      - result
      - time (compile, run)
-   * - ``vnm_partition``, routed
+   * - ``vnm_partition``, routed (run P9)
      - 8 of 8 outputs known after reset; both clears answered after 257
        cycles; 14 of 14 lookup checks, results 4 or 5 cycles after capture
      - 4 s, 4 s
@@ -282,7 +283,7 @@ find them.
 Scan shift results
 ~~~~~~~~~~~~~~~~~~
 
-These figures were measured on the routed partition netlist of run P6 and on
+These figures were measured on the routed partition netlist of run P9 and on
 the placed top netlists of runs T4 and T8, written from their ``place.odb``,
 with three threads for the Verilator compile. The top's Icarus shift was run
 once, on T4, with ``SCAN_SIMULATOR_TOP=icarus``, to see the chain outputs in
@@ -300,7 +301,7 @@ four states.
      - Icarus
      - 1,952 and 1,951, inverting 0 and 1
      - 3,903 of 3,903
-     - 4 s, 126 s
+     - 6 s, 142 s
    * - ``bhangra_vnm``, T8
      - Verilator
      - chains 0 to 15: 2,565 to 2,638, each through its partition chain;
@@ -377,9 +378,10 @@ each level, a clock-path limit in a copy of the SDC, a netlist that names the
 withdrawn macro, a channel widened to 12.5 um, an aspect of 4.9, a missing
 database, a netlist with an unknown cell and a missing top SPEF.
 
-On the routed partition of run P6 the layout check passes every item except
-utilization, which is 56.93% against 53% (52.98% at placement, run P0). The
-top's layout check and flat timing wait for the routed top.
+On the routed partition of run P9 the layout check passes every item, the
+utilization at 52.41% among them. On run P6, with the 123.0 um outline, it
+had failed on utilization alone (56.93%). The top's layout check and flat
+timing wait for the routed top.
 
 Known weaknesses
 ----------------

@@ -9,35 +9,38 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Placed top level, run T7](doc/images/bhangra_vnm_placed.png)
+![Placed top level, run T11](doc/images/bhangra_vnm_placed.png)
 
-The picture shows the placed strip of run T7 (1,061.5 x 182.0 um): eight
+The picture shows the placed strip of run T11 (1,205.9 x 182.0 um): eight
 partitions as abstracts, the TX band to the north, the RX band to the south
-and the center column. It was drawn by `flow/common/image.tcl` and scaled down.
+and the 120 um center column. It was drawn by `flow/common/image.tcl` and
+scaled down.
 
 **The design is not signed off.** The RTL, the testbenches, the constraints
-and the flow exist at full size. The partition `vnm_partition` has been
-routed to GDS and passed a whole `signoff` run (SIGNOFF PASS, run P6, scripts
-of commit a08d237). The top is placed and meets its clock at placement
-(run T7, ideal clocks), and has had no clock tree, routing or whole sign-off
-run. The open items are listed below.
+and the flow exist at full size, and the RTL is frozen at commit 5be8f1f.
+The partition `vnm_partition` is routed to GDS on its 132.3 x 129.6 um
+outline and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of
+commit 898b4f3). The top has its clock tree and a global route without
+overflow (run T11), but misses setup by hundreds of ps there, so it has not
+been routed in detail, and it has had no whole sign-off run. The open items
+are listed below.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +6.1 ps setup, +1.4 ps hold (routed, sign-off); top WNS 0, worst +0.7 ps (placed, ideal clocks) | P6, a08d237; T7, 5be8f1f |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top -520 ps setup after its clock tree, hold met (+14.0 ps SS, +8.1 ps FF) | P9, 898b4f3; T11, f342560 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
-| partition utilization | 53% | 52.98% placed; 56.93% routed (over the target, see open items) | P0, 787846f; P6, a08d237 |
-| channels between partitions | <= 12 um | 4.2 um | T7, 5be8f1f |
-| strip aspect | about 6 : 1 | 1,061.5 x 182.0 um (5.8 : 1) | T7, 5be8f1f |
-| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, 0 router and DRC violations; top not routed | P6, a08d237 |
-| SLVT share | <= 32% of cells | partition 13.0% (placed), top 11.7% (placed) | P0, 787846f; T7, 5be8f1f |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.55% (estimate: typical-only macro view); top not run | P6, a08d237 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top | P0 and T7 |
-| no 256x128 macro | none in any netlist or GDS | none in the platform copy and the netlists (`scripts/check_no_256x128.sh`) | CI |
-| cells | partition 22,000 planned; top 18,000 planned | partition 12,050 at synthesis; top 44,526 at synthesis | first synthesis at depth 12; top at 5be8f1f |
+| partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
+| channels between partitions | <= 12 um | 4.2 um | T11, f342560 |
+| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.6 : 1) | T11, f342560 |
+| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top global route M2-M7 without overflow | P9, 898b4f3; T11, f342560 |
+| SLVT share | <= 32% of cells | partition 11.3% (routed), top 11.3% (placed) | P9; T11 |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top not run | P9, 898b4f3 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through both partition chains passes on the routed netlist | P9; T11 |
+| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and the partition's GDS (`scripts/check_no_256x128.sh`) | CI; P9 |
+| cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 44,526 at synthesis | first synthesis at depth 12; top at 5be8f1f |
 
 The planned sizes came from an estimate. At the first synthesis a partition
 had 10,776 cells at a `BANK_QUEUE_DEPTH` of 8, so the depth was set to 12, the
@@ -77,17 +80,15 @@ run repeats exactly.
 
 ## Open items
 
-- A partition's utilization is 52.98% placed but 56.93% on the routed
-  database of run P6 (measured by `scripts/check_layout.tcl`), over the
-  53% target: the clock tree and about 5,900 hold buffers add 3.9 points.
-- The top has no clock tree or routing yet. The partition's margins at
-  sign-off are thin (+6 ps setup, +1.4 ps hold), and about 5,900 hold buffers
-  mend scan paths that chains stitched before the clock tree cross.
-- The project's own sign-off checks exist and run through `make signoff`
-  (scan shift through every chain, four-state run after reset with a lookup
-  on every port, layout targets, flat timing). The scan shift and four-state
-  runs pass on the routed partition and the placed top (run T8). The top's
-  layout check, flat timing, IR drop, gate-level simulation and whole
-  sign-off run wait for the routed top.
-- RTL freeze has not been declared, since the top is not routed and the
-  partition's outline does not yet give 53% on its routed database.
+- The top misses setup after its clock tree (-520 ps at SS, T11) and has
+  not been routed in detail. The tree delays every register group below the
+  point where it leaves the trunk, so registers under different taps share
+  little of their 700 ps of clock path, and the 5% derate takes about 60 ps
+  from every short path between them. Hold repair then padded those paths,
+  the long update-response paths from the far partitions among them.
+  `runs/T11-first-routed-top.rst` gives the figures and the next steps.
+- The top's GDS, its whole sign-off run, its layout check, flat timing, IR
+  drop and its scan shift and four-state runs on a routed netlist have not
+  been made.
+- The strip is 6.6 times as long as it is tall, against about six, because
+  the top's logic needs a 120 um column (review finding DR-22).
