@@ -61,7 +61,7 @@ leaves the 53 +/- 1% band, and you must set the width again in
 .. figure:: images/vnm_partition_placed.png
    :width: 60%
 
-   The placed partition of run P0 (123.0 um wide), drawn by ``flow/common/image.tcl`` and
+   The placed partition of run P8, drawn by ``flow/common/image.tcl`` and
    scaled down. The TX row lies above the midline and the RX row below it.
 
 Macros
