@@ -180,10 +180,12 @@ a review of the floorplan change that followed the first routed runs.
        (placed slack +2.5 ps with ideal clocks), and 5% OCV on about 680 ps
        of insertion costs about 60 ps.
      - high
-     - None yet. The clock tree stage's setup repair and the routed setup
-       decide. The fallbacks are a placement region for those repeaters at
-       the column's edge, or a 13th pipeline cycle within the 14-cycle
-       limit.
+     - Not fixed. Run T11 misses setup by 520 ps at SS after its clock
+       tree, on the update responses from ``u_part0`` and ``u_part7`` to the
+       update engine, once hold repair has padded them. The clock tree's
+       shape comes first (run T11 gives the cause). The fallbacks are a
+       placement region for those repeaters at the column's edge, or a 13th
+       pipeline cycle within the 14-cycle limit.
      - Setup at SS after the clock tree and at sign-off on the reorder
        buffer and update engine paths (run T11)
    * - DR-21

@@ -223,3 +223,13 @@ while it ran.
      - not routed
      - 71,958 cells, 11,428.6 um2
      - 6089b48
+   * - `T11 <T11-first-routed-top.rst>`_
+     - bhangra_vnm
+     - groute, stopped in its repair (global route without overflow)
+     - -520.0 (SS, after the clock tree), -859.5 (global-route parasitics)
+     - -507,214.2 (after the clock tree)
+     - +14.0 (SS), +8.1 (FF), after 9,878 hold buffers
+     - 0
+     - not routed
+     - 71,954 cells, 11,561.3 um2, 68.71%
+     - f342560
