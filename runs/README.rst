@@ -123,16 +123,6 @@ while it ran.
      - 0
      - 2,998.1 um2 of cells, 52.41%
      - this record's commit
-   * - `T10 <T10-column-width.rst>`_
-     - bhangra_vnm
-     - place and global-route probe, columns of 50, 90 and 120 um
-     - +4.1, +0.3, +1.0 (ideal clocks)
-     - 0
-     - +12.9, +13.3, +12.8 (ideal clocks)
-     - 15,439; 832; 914 (all on ``apb_pclk``)
-     - not routed
-     - 56,606, 57,368, 58,200 cells
-     - 43dcc5b, column width varied
    * - `T1 <T1-first-top-placement.rst>`_
      - bhangra_vnm
      - place
@@ -223,6 +213,16 @@ while it ran.
      - not routed
      - 71,958 cells, 11,428.6 um2
      - 6089b48
+   * - `T10 <T10-column-width.rst>`_
+     - bhangra_vnm
+     - place and global-route probe, columns of 50, 90 and 120 um
+     - +4.1, +0.3, +1.0 (ideal clocks)
+     - 0
+     - +12.9, +13.3, +12.8 (ideal clocks)
+     - 15,439; 832; 914 (all on ``apb_pclk``)
+     - not routed
+     - 56,606, 57,368, 58,200 cells
+     - 43dcc5b, column width varied
    * - `T11 <T11-first-routed-top.rst>`_
      - bhangra_vnm
      - groute, stopped in its repair (global route without overflow)
