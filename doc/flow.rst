@@ -383,5 +383,7 @@ Not yet done
 
 The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
-as unclocked there. The top has not been routed, so its layout check, flat
-timing and whole sign-off run have not been made.
+as unclocked there. The top has not been routed in detail, so its layout
+check, flat timing and whole sign-off run have not been made. Its clock tree
+misses setup by 520 ps at SS (run T11), and detailed routing waits for a
+tree that registers under different taps share more of.

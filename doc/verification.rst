@@ -238,6 +238,9 @@ another macro model. The self-test uses it to run the kit's own model.
      - 8 of 8 outputs known after reset; both clears answered after 257
        cycles; 14 of 14 lookup checks, results 4 or 5 cycles after capture
      - 4 s, 4 s
+   * - ``bhangra_vnm``, after the clock tree (run T11)
+     - 10 of 10 outputs known after reset; 12 of 12 lookup checks
+     - 48 s, 58 s
    * - ``bhangra_vnm``, placed (run T8)
      - 10 of 10 outputs known after reset, the four ``req_ready`` rise 275
        cycles after ``rst_n``, every response 12 cycles after its request;
@@ -302,6 +305,12 @@ four states.
      - 1,952 and 1,951, inverting 0 and 1
      - 3,903 of 3,903
      - 6 s, 142 s
+   * - ``bhangra_vnm``, T11 after the clock tree
+     - Verilator
+     - chains 0 to 15: 2,491 to 2,712, each through its partition chain;
+       chain 16: 146
+     - 41,770 of 41,770
+     - 146 s, 2 s
    * - ``bhangra_vnm``, T8
      - Verilator
      - chains 0 to 15: 2,565 to 2,638, each through its partition chain;
@@ -404,9 +413,10 @@ larger fill would not fit in the time budget of the bench. The rate does not
 depend on the load, because every lookup reads both of its buckets, but the
 activity for power reflects mostly misses.
 
-The top's scan shift and four-state runs so far read the placed netlist of
-run T8, with no clock tree or hold buffers, and the top's gate-level
-simulation by the sign-off command has not been run. The lookups of the
+The top's scan shift and four-state runs so far read the netlist of run
+T11's clock stage, with its chains stitched again by clock group and its
+hold buffers, but not a routed netlist, and the top's gate-level simulation
+by the sign-off command has not been run. The lookups of the
 four-state run read a few buckets of each table, so they show that the read
 path and the words that they read are known after the clear, not that every
 word was cleared. They all miss, so the path of a hit is not read in four
