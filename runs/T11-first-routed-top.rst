@@ -65,13 +65,14 @@ slow setup paths, put ``BUFx2`` hold buffers of 100 ps each on them::
     ^ tx_upd_rsp_valid[0]$_SDFF_PN0_/QN (SDFHx4_ASAP7_75t_L) 898.4
     ^ hold12595/Y (BUFx2_ASAP7_75t_L)                      1004.9
 
-The cause is the tree's shape, not its balance. Every register group reaches
-the partitions' latency (about 250 ps inside a partition, behind up to
-360 ps of trunk) through delay stages of its own, below the point where it
-leaves the trunk, so two registers under different taps share only the root
-and the trunk between them. The 5% derate then acts on some 600 ps that
-they do not share, which takes about 60 ps from every short path between
-taps, and hold repair pads those paths, the long ones among them.
+The cause is the tree's shape, not its balance. The trunk runs up to 360 ps
+from the middle of the strip to its ends, and every tap nearer the root
+waits for the far ones through delay stages of its own, below the point
+where it leaves the trunk. Two registers under different taps therefore
+share only the root and the trunk between them. The 5% derate then acts on
+some 600 ps that they do not share, which takes about 60 ps from every short
+path between taps, and hold repair pads those paths, the long ones among
+them.
 
 Global route
 ------------
@@ -107,11 +108,17 @@ of 12 lookup checks on the cleared tables). No other check was run on it.
 What follows
 ------------
 
-* Give the register taps a trunk of their own that leaves the root through
-  one shared delay of about 300 ps, so that the per-group delay stages only
-  even out the trunk, and registers under different taps share all but some
-  200 ps of their clock paths. The partitions keep the early trunk, and a
-  faster partition trunk (longer segments, larger buffers) would lower the
-  delay that every register needs.
-* Judge hold repair that may not slow setup paths, on the same tree.
+* A delay shared by all register groups above the taps does not help. A
+  scratch run of the clock stage with such a delay, and the partitions on a
+  trunk of their own, found no room for it: the taps at the ends of the
+  trunks already set the target (-5.9 ps of shared delay needed), and the
+  delay stages of the other groups make up for their shorter trunk, up to
+  360 ps from the middle of the strip to its ends. That run was stopped.
+* The trunk should therefore reach every tap with the same delay, as a
+  balanced binary tree along each band, whose branches part late for
+  neighbouring taps. The delay stages then only even out the local trees,
+  and two registers under neighbouring taps share all but a short stretch of
+  their clock paths.
+* A scratch run of the clock stage with hold repair that may not slow setup
+  paths was still repairing after 45 minutes when this record was written.
 * Then route the top in detail, stream its GDS and run its whole sign-off.

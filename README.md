@@ -81,12 +81,13 @@ run repeats exactly.
 ## Open items
 
 - The top misses setup after its clock tree (-520 ps at SS, T11) and has
-  not been routed in detail. The tree delays every register group below the
-  point where it leaves the trunk, so registers under different taps share
-  little of their 700 ps of clock path, and the 5% derate takes about 60 ps
-  from every short path between them. Hold repair then padded those paths,
-  the long update-response paths from the far partitions among them.
-  `runs/T11-first-routed-top.rst` gives the figures and the next steps.
+  not been routed in detail. The taps near the root wait for the far ends of
+  the trunk through delay stages of their own, so registers under different
+  taps share little of their 700 ps of clock path, and the 5% derate takes
+  about 60 ps from every short path between them. Hold repair then padded
+  those paths, the long update-response paths from the far partitions among
+  them. The next tree reaches every tap with the same delay, as a balanced
+  tree along each band. `runs/T11-first-routed-top.rst` gives the figures.
 - The top's GDS, its whole sign-off run, its layout check, flat timing, IR
   drop and its scan shift and four-state runs on a routed netlist have not
   been made.
