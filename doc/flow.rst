@@ -308,37 +308,36 @@ through the macros rest on their typical view and are estimates.
      - ``vnm_partition``
      - ``bhangra_vnm``
    * - synthesized cells (flops)
-     - 12,050 (3,903)
+     - 12,042 (3,903)
      - 44,526 (10,670)
    * - placed standard cells
-     - 15,342
-     - 55,761
+     - 15,467
+     - 58,214
    * - WNS, TNS (ps)
      - 0, 0
-     - 0, 0
+     - -0.85, -0.85
    * - worst setup slack (ps)
-     - +68
-     - +0.7
+     - +64.1
+     - -0.85
    * - slew violations
      - 0
-     - 293
+     - 110
    * - utilization
-     - 52.98%
-     - not a target
+     - 49.21% (52.41% once routed)
+     - 68.13%, not a target
    * - SLVT share
-     - 13.0%
-     - 11.7%
+     - 12.9%
+     - 11.3%
    * - ``place`` stage at 4 threads
-     - 76 s
-     - 15 min
+     - 111 s
+     - 20 min
 
-The partition's figures come from run P0 and the top's from run T7, which
-placed the top on the views of the routed partition (run P6). The top's
-worst paths are the synchronized core reset into ``tx1_req_ready``, the RX
-stash probe into the reorder buffer and the update engine's table select,
-each within 1.2 ps of the period. Its 293 slew violations are left to the
-clock-tree and routing stages. ``runs/`` holds the record of each top run
-(T1 to T7) and ``place_paths.txt`` has the details.
+The partition's figures come from run P8 and the top's from run T11, which
+placed the top on the views of P8's routed partition. One top endpoint
+misses by 0.85 ps at placement, which the clock stage's setup repair takes
+up, and the slew violations are left to the clock-tree and routing stages.
+``runs/`` holds the record of each top run and ``place_paths.txt`` has the
+details.
 
 Top clock tree and routing
 --------------------------
