@@ -114,11 +114,36 @@ What follows
   trunks already set the target (-5.9 ps of shared delay needed), and the
   delay stages of the other groups make up for their shorter trunk, up to
   360 ps from the middle of the strip to its ends. That run was stopped.
-* The trunk should therefore reach every tap with the same delay, as a
-  balanced binary tree along each band, whose branches part late for
-  neighbouring taps. The delay stages then only even out the local trees,
-  and two registers under neighbouring taps share all but a short stretch of
-  their clock paths.
+* A second scratch run built the band trunks as balanced binary trees (three
+  levels from the middle, every edge cut into stages of at most 100 um, 16
+  leaves as taps, the partitions on the first level) and stopped after the
+  stitching, as did a run of the committed tree for comparison:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure, before repair
+       - trunks of T11
+       - balanced band trees
+     * - delay stages, tap groups and gate groups
+       - 592 and 735
+       - 188 and 787
+     * - hold endpoints below 0 at FF (scan inputs)
+       - 1,596 (360)
+       - 2,250 (210)
+     * - hold endpoints below 0 at SS (scan inputs)
+       - 1,122 (220)
+       - 951 (103)
+     * - worst setup, worst hold at SS (ps)
+       - -205.8, -115.3
+       - -187.5, -117.2
+
+  The balanced trunks take most of the tap-level stages away, but the gate
+  pass still brings every clock gate's registers to the latest gated branch
+  (739 ps at SS), so most of each register's clock path below its tap stays
+  its own. The gated branches' depth, one to three buffer levels by load, is
+  the next thing to bound, for example with one gate copy for each leaf
+  buffer of a large gate.
 * A scratch run of the clock stage with hold repair that may not slow setup
   paths was still repairing after 45 minutes when this record was written.
 * Then route the top in detail, stream its GDS and run its whole sign-off.
