@@ -86,8 +86,10 @@ run repeats exactly.
   taps share little of their 700 ps of clock path, and the 5% derate takes
   about 60 ps from every short path between them. Hold repair then padded
   those paths, the long update-response paths from the far partitions among
-  them. The next tree reaches every tap with the same delay, as a balanced
-  tree along each band. `runs/T11-first-routed-top.rst` gives the figures.
+  them. A scratch run with balanced trunks along the bands removed most of
+  the taps' delay stages, but the clock gates' branches, one to three buffer
+  levels deep, still set most registers apart. `runs/T11-first-routed-top.rst`
+  gives the figures and the next steps.
 - The top's GDS, its whole sign-off run, its layout check, flat timing, IR
   drop and its scan shift and four-state runs on a routed netlist have not
   been made.
