@@ -413,6 +413,11 @@ larger fill would not fit in the time budget of the bench. The rate does not
 depend on the load, because every lookup reads both of its buckets, but the
 activity for power reflects mostly misses.
 
+The floorplan check traces scan chains from flop to flop, so on a database
+with hold or port buffers on the scan inputs (after the clock tree) it
+reports the chains open. It serves placed databases, and the scan shift
+simulation is the check of the chains after the tree.
+
 The top's scan shift and four-state runs so far read the netlist of run
 T11's clock stage, with its chains stitched again by clock group and its
 hold buffers, but not a routed netlist, and the top's gate-level simulation

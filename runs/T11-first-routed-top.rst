@@ -103,7 +103,14 @@ Checks on the clock-tree netlist
 The netlist of T11's clock stage, with the chains stitched again, passed the
 project's scan shift (17 chains, 41,770 scan flops, lengths 2,491 to 2,712
 and 146, Verilator) and its four-state run (10 outputs known after reset, 12
-of 12 lookup checks on the cleared tables). No other check was run on it.
+of 12 lookup checks on the cleared tables). The floorplan check
+(``scripts/check_floorplan.tcl``) passes every item on T11's placement, the
+moved APB and test pins among them. On the clock-tree database it reports
+every chain open after 0 flops and 58 scan flops off the chains, because
+its tracer follows a chain from flop to flop and stops at the hold buffers
+and port buffers on the scan inputs. It is written for placed databases,
+and the scan shift above is the check of the chains after the tree. No other
+check was run on that database.
 
 What follows
 ------------
