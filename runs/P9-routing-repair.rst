@@ -44,8 +44,11 @@ reads N/A::
      - 0.63%, 42.0 mW
      - 0.63%, 42.0 mW
 
+With ``runs/signoff.csv`` written from that run, a whole sign-off run of
+the same database in the checkout passed::
+
+    SIGNOFF PASS vnm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 The new route moved the partition's timing views by at most 1.85 ps at SS
-and 0.97 ps at FF against P8's. The top's run T11 was placed and its clock
-tree built on P8's views, which were the partition's views when it started.
-A whole sign-off run of the partition in the checkout, with ``lock``, is
-recorded with the top's sign-off.
+and 0.97 ps at FF against P8's. The top's run T11 was placed on P8's views
+and its clock tree built on P9's.

@@ -115,14 +115,14 @@ while it ran.
      - 6d8be21
    * - `P9 <P9-routing-repair.rst>`_
      - vnm_partition
-     - sign-off, FAIL (record only, before ``runs/signoff.csv`` was written for the new outline)
+     - sign-off, PASS in the checkout (FAIL on the record alone beside it, before ``runs/signoff.csv`` was written for the new outline)
      - +9.0 (sign-off)
      - 0
      - +1.7 (sign-off, FF)
      - 0
      - 0
      - 2,998.1 um2 of cells, 52.41%
-     - this record's commit
+     - 898b4f3
    * - `T1 <T1-first-top-placement.rst>`_
      - bhangra_vnm
      - place
