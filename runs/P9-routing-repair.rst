@@ -52,3 +52,11 @@ the same database in the checkout passed::
 The new route moved the partition's timing views by at most 1.85 ps at SS
 and 0.97 ps at FF against P8's. The top's run T11 was placed on P8's views
 and its clock tree built on P9's.
+
+.. figure:: P9-final.png
+   :width: 60%
+
+   The routed partition of P9, drawn by ``flow/common/image.tcl`` from
+   ``final.odb`` and scaled down: the TX macro row above the midline, the RX
+   row below it, the logic bands at both edges and the wider channel between
+   the two macro pairs.

@@ -12,6 +12,8 @@ placed the top again.
 Placement
 ---------
 
+The placed strip is the picture of the README (``doc/images/bhangra_vnm_placed.png``).
+
 ::
 
     stage place, corner SS, ideal clocks
