@@ -27,18 +27,23 @@ The placed strip is the picture of the README (``doc/images/bhangra_vnm_placed.p
 Clock tree
 ----------
 
-The clock stage ran three times. The first, with the gate pass measured on
-its first delay stage, put 6,904 stages on the clock gates and missed hold
-by 589 ps at SS: the first stage also takes the wire off the clock gate's
-output, so it adds a third of what later stages add, and the computed counts
-overshot. It was stopped. The gate pass now measures each step on the second
-stage.
+The new clock-stage code was first tried in scratch runs. On P7's top
+placement (50 um column), the gate pass, measured on its first delay stage,
+put 6,904 stages on the clock gates and missed hold by 589 ps at SS: the
+first stage also takes the wire off the clock gate's output, so it adds a
+third of what later stages add, and the computed counts overshot. That run
+was stopped, and the gate pass now measures each step on the second stage.
+On T10's 120 um placement the corrected stage, still without the second
+stitching, found 12,262 hold endpoints, and hold repair, allowed to slow
+setup paths, inserted 12,207 buffers and left setup at -437 ps at SS.
 
-The second run stitched the chains again by clock group in one pass over
-each leg, so every chain ended on its westernmost tap, and setup repair began
-at -1,995 ps on ``scan_out[15]``, a hop of about a millimetre to the port. It
-was stopped, and the return leg is now ordered in its way out and its way
-back.
+In T11 the stage ran three times. The first, with that code, found 12,448
+hold endpoints and was stopped in hold repair once the scratch run had shown
+where it led. The second stitched the chains again by clock group in one
+pass over each leg, so every chain ended on its westernmost tap, and setup
+repair began at -1,995 ps on ``scan_out[15]``, a hop of about a millimetre
+to the port. It was stopped, and the return leg is now ordered in its way
+out and its way back.
 
 The third run gave::
 
@@ -54,7 +59,7 @@ The third run gave::
     flow: standard cells 71954, 11561.3 um2
 
 Stitching by clock group took the chains from 147 to 391 tap changes each
-to 13 to 30, and the hold endpoints that repair met from 12,448 (the second
+to 13 to 30, and the hold endpoints that repair met from 12,448 (the first
 run, before stitching) to 7,693. A scratch run of the same stitching on the
 tree of T9 took the hold misses at FF from 2,491 (1,961 scan inputs) to 745
 (220). Hold then met at both corners, but setup missed by 520 ps: the worst
