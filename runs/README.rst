@@ -233,3 +233,13 @@ while it ran.
      - not routed
      - 71,954 cells, 11,561.3 um2, 68.71%
      - f342560
+   * - `T12 <T12-hold-without-setup-loss.rst>`_
+     - bhangra_vnm
+     - cts (scratch run beside the checkout)
+     - -116.9 (SS)
+     - -1,331.3
+     - -12.0 (SS), -11.7 (FF), after 42 hold buffers
+     - not routed
+     - not routed
+     - 71,971 cells, 11,562.6 um2, 68.71%
+     - f342560 without ``-allow_setup_violations``

@@ -493,13 +493,13 @@ if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
 }
 repair_timing -setup -setup_margin 10 {*}$setup_bound
 
-# Let hold repair slow setup paths. Without that it stopped after 184
-# buffers at -87 ps (RSZ-0064): it judges a driver by its worst load, and the
-# scan inputs that miss hold hang on flop outputs whose other loads have no
-# setup slack to give. Free the kit's hold buffers (HB) for it, which the
-# don't-use list bars with the other small cells.
+# Repair hold without slowing setup paths. Allowed to slow them, hold
+# repair put 9,878 buffers on the tree of T11 and left setup at -520 ps; held
+# back, it put 42 and left -117 ps on the update responses and -12 ps of
+# hold (T12). Free the kit's hold buffers (HB) for it, which the don't-use
+# list bars with the other small cells.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -allow_setup_violations
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 
 # Legalize, and tie the new cells to the supplies
 detailed_placement -max_displacement {200 70}

@@ -36,7 +36,7 @@ detailed_placement -max_displacement {200 70}
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_design.rpt
 
 # Repair setup, then hold to 13 ps at FF, the partition's margin at this
-# stage, letting hold repair slow setup paths as in the clock tree stage. A
+# stage, without slowing setup paths, as in the clock tree stage. A
 # trial on a placement that misses its clock can bound setup repair there too.
 estimate_parasitics -global_routing
 set setup_bound [list -repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]]
@@ -50,7 +50,7 @@ repair_timing -setup -setup_margin 5 {*}$setup_bound
 # the thousands of short paths between tap groups, which the 5% derate on
 # some 700 ps of clock tree makes miss by up to 60 ps, take half the cells.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 13 -max_buffer_percent 50 -allow_setup_violations
+repair_timing -hold -hold_margin 13 -max_buffer_percent 50
 global_route -start_incremental
 detailed_placement -max_displacement {200 70}
 global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_timing.rpt
