@@ -158,6 +158,6 @@ What follows
   its own. The gated branches' depth, one to three buffer levels by load, is
   the next thing to bound, for example with one gate copy for each leaf
   buffer of a large gate.
-* A scratch run of the clock stage with hold repair that may not slow setup
-  paths was still repairing after 45 minutes when this record was written.
+* Hold repair that may not slow setup paths, on the same tree, left setup
+  at -117 ps and hold at -12 ps (run T12), and is now the committed setting.
 * Then route the top in detail, stream its GDS and run its whole sign-off.

@@ -21,15 +21,16 @@ and the flow exist at full size, and the RTL is frozen at commit 5be8f1f.
 The partition `vnm_partition` is routed to GDS on its 132.3 x 129.6 um
 outline and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of
 commit 898b4f3). The top has its clock tree and a global route without
-overflow (run T11), but misses setup by hundreds of ps there, so it has not
-been routed in detail, and it has had no whole sign-off run. The open items
+overflow (run T11), but misses setup by 117 ps after its clock tree (run
+T12), so it has not been routed in detail, and it has had no whole sign-off
+run. The open items
 are listed below.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top -520 ps setup after its clock tree, hold met (+14.0 ps SS, +8.1 ps FF) | P9, 898b4f3; T11, f342560 |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top after its clock tree -116.9 ps setup (TNS -1.3 ns), -12.0 ps hold, not routed | P9, 898b4f3; T12, f5ce9a9 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
@@ -80,8 +81,11 @@ run repeats exactly.
 
 ## Open items
 
-- The top misses setup after its clock tree (-520 ps at SS, T11) and has
-  not been routed in detail. The taps near the root wait for the far ends of
+- The top misses setup after its clock tree (-520 ps at SS in T11; -117 ps
+  in T12, whose hold repair may not slow setup paths, with -12 ps of hold
+  left) and has not been routed in detail. The remaining setup misses are
+  the update responses from the far partitions to the update engine (review
+  finding DR-20). The taps near the root wait for the far ends of
   the trunk through delay stages of their own, so registers under different
   taps share little of their 700 ps of clock path, and the 5% derate takes
   about 60 ps from every short path between them. Hold repair then padded
