@@ -182,8 +182,9 @@ a review of the floorplan change that followed the first routed runs.
      - high
      - Not fixed. Run T11 misses setup by 520 ps at SS after its clock
        tree, on the update responses from ``u_part0`` and ``u_part7`` to the
-       update engine, once hold repair has padded them. The clock tree's
-       shape comes first (run T11 gives the cause). The fallbacks are a
+       update engine, once hold repair has padded them, and run T12, whose
+       hold repair may not slow setup paths, by 117 ps on the same paths.
+       The fallbacks are a
        placement region for those repeaters at the column's edge, or a 13th
        pipeline cycle within the 14-cycle limit.
      - Setup at SS after the clock tree and at sign-off on the reorder

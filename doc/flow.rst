@@ -373,6 +373,9 @@ each chain's members, its partition's segment and its out-and-back course,
 and visits every tap and clock gate once on each leg, which leaves 13 to 29
 tap changes a chain. Setup is then repaired at SS and hold at FF, with the
 kit's hold buffers (``HB1xp67``, ``HB2xp67``) freed from the don't-use list.
+Hold repair may not slow setup paths: allowed to, it padded the long update
+responses with 9,878 buffers and left setup at -520 ps (run T11), and held
+back it needed 42 and left -117 ps (run T12).
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.
@@ -384,5 +387,5 @@ The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
 as unclocked there. The top has not been routed in detail, so its layout
 check, flat timing and whole sign-off run have not been made. Its clock tree
-misses setup by 520 ps at SS (run T11), and detailed routing waits for a
-tree that registers under different taps share more of.
+misses setup by 117 ps at SS on the update responses (run T12), and
+detailed routing waits for those paths to be mended.
