@@ -155,7 +155,9 @@ What follows
   The balanced trunks take most of the tap-level stages away, but the gate
   pass still brings every clock gate's registers to the latest gated branch
   (739 ps at SS), so most of each register's clock path below its tap stays
-  its own. The gated branches' depth, one to three buffer levels by load, is
+  its own. Run to its end with T11's repair settings, that tree took 17,763
+  hold buffers and left setup at -784.8 ps at SS (T11: 9,878 and -520.0), so
+  it was not taken. The gated branches' depth, one to three buffer levels by load, is
   the next thing to bound, for example with one gate copy for each leaf
   buffer of a large gate.
 * Hold repair that may not slow setup paths, on the same tree, left setup
