@@ -236,7 +236,11 @@ edge below it, and the APB pins on the west edge beside the north band.
 ports on the east edge beside the north band. Way 0
 requests go west and way 1 requests go east, so the longest crossbar run,
 from the middle of the column to the lookup pins of ``u_part0``, is about
-600 um, covered by the request and response repeater stages.
+600 um, covered by the request and response repeater stages. Update
+responses pass two repeater stages on their way to the update engine, because
+with one stage the responses of the far partitions and the engine's merge
+missed setup after the top's clock tree (run T12). A command waits on the
+response's valid strobe, so the extra cycle changes no outcome.
 
 Top routing uses M1 to M7, and M7 runs vertically in ASAP7, so the top cannot
 route along the strip over a partition. The bands carry the crossbars for that
@@ -273,10 +277,23 @@ by 182.0 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5be8f1f, the last commit that changed ``rtl/``.
-From freeze on, an RTL change needs a reason from a report, a review or a
-failing test, and the commit that makes it names that reason. The outlines
-that go with the frozen RTL are these.
+The RTL was frozen at commit 5be8f1f. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes
+it names that reason. One change has been made since.
+
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - second repeater register on the update responses
+       (``vnm_response_xbar``), 1,044 flops at the top
+     - run T12, setup at SS after the top's clock tree:
+       ``-116.9 Startpoint: rx_upd_rsp_data[63]$_DFF_P_ | Endpoint:
+       u_control.u_update_engine.way0_data[6]$_DFFE_PP_`` (review finding
+       DR-20)
+
+The outlines that go with the frozen RTL are these.
 
 .. list-table:: Outlines at RTL freeze
    :header-rows: 1

@@ -57,18 +57,28 @@ module vnm_response_xbar #(
     reg [15:0] result_err_slot;
     reg [63:0] result_bucket;
 
+    reg [7:0]   near_valid;
+    reg [7:0]   near_found;
+    reg [15:0]  near_found_slot;
+    reg [7:0]   near_free;
+    reg [15:0]  near_free_slot;
+    reg [7:0]   near_done;
+    reg [455:0] near_data;
+    reg [7:0]   near_data_error;
+    reg [7:0]   near_corrected;
+
     // Repeat every partition output once
     always @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 8'h00;
             credit0 <= 8'h00;
             credit1 <= 8'h00;
-            update_valid <= 8'h00;
+            near_valid <= 8'h00;
         end else begin
             result_valid <= rsp_valid;
             credit0 <= lk0_credit;
             credit1 <= lk1_credit;
-            update_valid <= upd_rsp_valid;
+            near_valid <= upd_rsp_valid;
         end
     end
 
@@ -81,14 +91,37 @@ module vnm_response_xbar #(
         result_corrected_flag <= rsp_corrected;
         result_err_slot <= rsp_err_slot;
         result_bucket <= rsp_bucket;
-        update_found <= upd_rsp_found;
-        update_found_slot <= upd_rsp_found_slot;
-        update_free <= upd_rsp_free;
-        update_free_slot <= upd_rsp_free_slot;
-        update_done <= upd_rsp_done;
-        update_data <= upd_rsp_data;
-        update_data_error <= upd_rsp_data_error;
-        update_corrected <= upd_rsp_corrected;
+        near_found <= upd_rsp_found;
+        near_found_slot <= upd_rsp_found_slot;
+        near_free <= upd_rsp_free;
+        near_free_slot <= upd_rsp_free_slot;
+        near_done <= upd_rsp_done;
+        near_data <= upd_rsp_data;
+        near_data_error <= upd_rsp_data_error;
+        near_corrected <= upd_rsp_corrected;
+    end
+
+    // Repeat update responses a second time. With one stage, the far
+    // partitions' responses and the engine's merge missed setup by 117 ps
+    // after the top's clock tree (run T12). The engine waits on the valid
+    // strobe, so the extra cycle changes no command's outcome.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            update_valid <= 8'h00;
+        end else begin
+            update_valid <= near_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        update_found <= near_found;
+        update_found_slot <= near_found_slot;
+        update_free <= near_free;
+        update_free_slot <= near_free_slot;
+        update_done <= near_done;
+        update_data <= near_data;
+        update_data_error <= near_data_error;
+        update_corrected <= near_corrected;
     end
 
     // Flag corrected bucket reads per partition
