@@ -238,8 +238,18 @@ while it ran.
      - cts (scratch run beside the checkout)
      - -116.9 (SS)
      - -1,331.3
-     - -12.0 (SS), -11.7 (FF), after 42 hold buffers
+     - -12.0 (SS), -11.7 (FF), after 9,895 hold buffers
      - not routed
      - not routed
      - 71,971 cells, 11,562.6 um2, 68.71%
      - f342560 without ``-allow_setup_violations``
+   * - `T13 <T13-second-response-stage.rst>`_
+     - bhangra_vnm
+     - groute (global route without overflow, repair not finished)
+     - -75.2 (SS, after the clock tree), -406.9 (global-route parasitics)
+     - -461.5 (after the clock tree)
+     - +11.9 (SS), -1.4 (FF), after 10,581 hold buffers
+     - 0
+     - not routed
+     - 74,994 cells, 12,036.1 um2, 68.93%
+     - 254f6fb

@@ -9,7 +9,7 @@ became the committed setting of the clock and global-route stages.
 
 Everything up to hold repair matched T11: the same delay stages, the same
 stitching, 7,693 hold endpoints below the 10 ps margin. Hold repair then
-stopped after 42 buffers::
+stopped with this report::
 
     [INFO RSZ-0046] Found 7693 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 42 hold buffers.
@@ -25,9 +25,9 @@ stopped after 42 buffers::
    * - figure
      - T11
      - T12
-   * - hold buffers
+   * - hold buffers (T11 from its log, T12 counted in its database)
      - 9,878
-     - 42
+     - 9,895 (9,569 HB2xp67, 326 BUFx2)
    * - worst setup, TNS at SS (ps)
      - -520.0, -507,214
      - -116.9, -1,331
@@ -38,8 +38,12 @@ stopped after 42 buffers::
      - 71,954
      - 71,971
 
-Most of the 7,693 endpoints sat inside the margin rather than below zero,
-and the few real misses are left at about -12 ps. The setup misses that
+The log's count of 42 is not the number of buffers that hold repair
+left in the database. A count of the instances that it names ``hold*`` in
+T12's database, made in the next run (T13), gives 9,895, about as many as
+T11's. Held back from slowing setup paths, hold repair placed them
+differently rather than fewer of them, and left a few real misses at about
+-12 ps. The setup misses that
 remain are DR-20's paths, the update responses from the far partitions to
 the update engine::
 

@@ -1,0 +1,83 @@
+T13: a second repeater stage on the update responses
+=====================================================
+
+T13 rebuilds the top from synthesis on the RTL of commit 254f6fb, which
+registers the update responses twice on their way from the partitions to
+the update engine (review finding DR-20). The partition is P9's, and the
+stages ran through make with the scripts of that commit.
+
+Synthesis and placement
+-----------------------
+
+The second stage adds 1,044 flops and an inverter each, since the kit's
+plain flop has only an inverted output::
+
+    cells            46609
+    standard cells   46601
+    flops            11602
+
+Placement met the clock with ideal clocks::
+
+    stage place, corner SS, ideal clocks
+    wns max 0.00
+    worst slack max 1.12
+    worst slack min 13.19
+    standard cells 60298, 10675.9 um2
+    utilization 68.30%
+    SLVT cells 7904 (13.1%)
+
+Clock tree
+----------
+
+The stage took 68 minutes, against two hours in T12::
+
+    flow: 775 delay stages balance 256 gate and tap groups to 740.2 ps at SS
+    flow: cts_built slow: worst setup -154.5 ps, worst hold -110.6 ps
+    [INFO RSZ-0046] Found 7707 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    flow: slow: worst setup -75.2 ps, setup TNS -461.5 ps, worst hold 11.9 ps, hold TNS 0.0 ps
+    flow: fast: worst setup 134.6 ps, setup TNS 0.0 ps, worst hold -1.4 ps, hold TNS -2.8 ps
+    flow: standard cells 74994, 12036.1 um2
+    flow: utilization 68.93%
+
+Setup repair had reached +10 ps before hold repair. The log's count of
+four hold buffers is wrong: the database holds 10,581 instances named
+``hold*`` (10,210 HB2xp67 and 371 BUFx2), and T12's holds 9,895. The misses
+left are again the update responses, now from the second stage::
+
+    -75.2 Startpoint: rx_upd_rsp_valid[7]$_SDFF_PN0_ | Endpoint: u_control.u_update_engine.way1_data[44]$_DFFE_PP_
+    -73.7 Startpoint: rx_upd_rsp_valid[1]$_SDFF_PN0_ | Endpoint: u_control.u_update_engine.way0_done$_DFFE_PP_
+    -46.7 Startpoint: rx_upd_rsp_data[234]$_DFF_P_ | Endpoint: u_control.u_update_engine.way1_data[6]$_DFFE_PP_
+
+The path report gives two causes. The placer, which places for wire
+length, left the second stage beside the first, far from the engine, so
+the long leg still ends in the engine's merge. And five hold buffers stand
+on the worst path, one of them an HB2xp67 that drives 25 fF of wire in 223
+ps::
+
+    hold11998/Y (HB2xp67_ASAP7_75t_L)    10.6 fF  200.3  125.2
+    hold12918/Y (HB2xp67_ASAP7_75t_L)    25.4 fF  475.8  222.9
+    _55525_/Y (AND5x1_ASAP7_75t_L)        0.8 fF   32.6   92.4
+
+Hold repair checks a buffer against the path's setup slack when it inserts
+it, halfway between driver and load, and only backs it out if the worst
+setup slack of the whole design gets worse. Legalization then moves the
+buffer, and at SS it is about twice as slow as at FF.
+
+Global route
+------------
+
+Global routing had no overflow on any layer (26.4% of the resources used,
+1.92 m of wire). With global-route parasitics the same paths miss by
+407 ps at SS, because the hold buffers now drive their real wires::
+
+    flow: groute_first slow: worst setup -406.9 ps, worst hold -14.0 ps
+    flow: groute_first fast: worst setup -75.0 ps, worst hold -40.9 ps
+
+    hold12083/Y (HB2xp67_ASAP7_75t_L)    43.1 fF  835.7  298.8
+    _55760_/Y (AND5x1_ASAP7_75t_L)       12.4 fF  184.6  315.4
+
+The stage's repair was left running as an observation and the run was not
+routed in detail. The fixes went into run T14: the second stage is moved
+into the center column after global placement, and hold repair keeps 50 ps
+of setup slack beyond each buffer that it inserts.
