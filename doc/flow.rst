@@ -375,9 +375,7 @@ tap changes a chain. Setup is then repaired at SS and hold at FF, with the
 kit's hold buffers (``HB1xp67``, ``HB2xp67``) freed from the don't-use list.
 Hold repair may not slow setup paths: allowed to, it padded the long update
 responses with 9,878 buffers and left setup at -520 ps (run T11). Held back,
-it put about as many (9,895) elsewhere and left -117 ps (run T12), and with
-50 ps of setup slack kept beyond each buffer it leaves the tightest paths
-alone (run T13).
+it put about as many (9,895) elsewhere and left -117 ps (run T12).
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.
