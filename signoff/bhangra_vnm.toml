@@ -1,6 +1,9 @@
 include = ["signoff/bhangra_vnm.limits.toml", "signoff/bhangra_vnm.bumps.toml"]
 design = "designs/bhangra_vnm.json"
 
+# the top holds eight routed partitions, so every tool gets four times its time-out
+patience = 4
+
 # the project's own model of the macro, with a plain write
 [[macro]]
 name = "fakeram_256x64"

@@ -495,7 +495,7 @@ repair_timing -setup -setup_margin 10 {*}$setup_bound
 
 # Repair hold without slowing setup paths. Allowed to slow them, hold
 # repair put 9,878 buffers on the tree of T11 and left setup at -520 ps; held
-# back, it put 42 and left -117 ps on the update responses and -12 ps of
+# back, it put 9,895 and left -117 ps on the update responses and -12 ps of
 # hold (T12). Free the kit's hold buffers (HB) for it, which the don't-use
 # list bars with the other small cells.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]

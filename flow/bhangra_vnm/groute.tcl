@@ -26,19 +26,23 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/grout
 estimate_parasitics -global_routing
 report_corners groute_first ""
 
-# Repair on global-route parasitics with the scan enable free, and the test
-# mode at 0 for the reason given in the clock tree stage. Long nets into the
-# partitions are buffered by length, as at placement.
+# Repair with the scan enable free, and the test mode at 0 for the reason
+# given in the clock tree stage. Long nets into the partitions are buffered
+# by length, as at placement. The repairs run on placement parasitics inside
+# the incremental route: on global-route parasitics the router rebuilt its
+# whole grid for every new buffer, and repair_design had not finished in 45
+# minutes (T11, T13). The report below reads the global routes again.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 200
+estimate_parasitics -placement
 global_route -start_incremental
+repair_design -max_wire_length 200
 detailed_placement -max_displacement {200 70}
-global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_design.rpt
+estimate_parasitics -placement
+puts "flow: design repaired [clock format [clock seconds] -format %T]"
 
 # Repair setup, then hold to 13 ps at FF, the partition's margin at this
-# stage, without slowing setup paths, as in the clock tree stage. A
-# trial on a placement that misses its clock can bound setup repair there too.
-estimate_parasitics -global_routing
+# stage. A trial on a placement that misses its clock can bound setup repair
+# there too.
 set setup_bound [list -repair_tns [expr {[info exists ::env(SETUP_REPAIR_TNS)] ? $::env(SETUP_REPAIR_TNS) : 100}]]
 if {[info exists ::env(SETUP_REPAIR_PASSES)]} {
     lappend setup_bound -max_passes $::env(SETUP_REPAIR_PASSES)
@@ -51,9 +55,9 @@ repair_timing -setup -setup_margin 5 {*}$setup_bound
 # some 700 ps of clock tree makes miss by up to 60 ps, take half the cells.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 13 -max_buffer_percent 50
-global_route -start_incremental
 detailed_placement -max_displacement {200 70}
-global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/groute_congestion_repair.rpt
+puts "flow: timing repaired [clock format [clock seconds] -format %T]"
 check_placement -verbose
 global_connect
 
