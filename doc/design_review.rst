@@ -184,11 +184,14 @@ a review of the floorplan change that followed the first routed runs.
        tree, on the update responses from ``u_part0`` and ``u_part7`` to the
        update engine, once hold repair has padded them, and run T12, whose
        hold repair may not slow setup paths, by 117 ps on the same paths.
-       The fallbacks are a
-       placement region for those repeaters at the column's edge, or a 13th
-       pipeline cycle within the 14-cycle limit.
+       The update responses now pass a second repeater register (commit
+       254f6fb, the lookup latency unchanged), and run T13 misses by 75 ps
+       there, again with hold buffers on the path. Moving that stage into
+       the column (run T14) left 63 ps and crowded the global route. The
+       hold buffers on these paths, and the routed long nets, are the open
+       causes.
      - Setup at SS after the clock tree and at sign-off on the reorder
-       buffer and update engine paths (run T11)
+       buffer and update engine paths (runs T11 to T14)
    * - DR-21
      - The bump grid fed M9 only up to x = 1,023.5 um, the end of the old
        strip, so ``u_part7`` and half of ``u_part6`` had no bump above them.

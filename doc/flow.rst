@@ -377,6 +377,13 @@ Hold repair may not slow setup paths: allowed to, it padded the long update
 responses with 9,878 buffers and left setup at -520 ps (run T11). Held back,
 it put about as many (9,895) elsewhere and left -117 ps (run T12).
 
+The global-route stage routes the top with the same layer adjustments as
+the partition, then repairs slew, setup and hold on placement parasitics
+inside an incremental route, and reports on the global routes. Repairs on
+global-route parasitics made the router rebuild its grid for every new
+buffer, and did not finish in 45 minutes (runs T11 and T13). Run this way,
+the stage takes about 30 minutes.
+
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.
 
@@ -386,6 +393,9 @@ Not yet done
 The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
 as unclocked there. The top has not been routed in detail, so its layout
-check, flat timing and whole sign-off run have not been made. Its clock tree
-misses setup by 117 ps at SS on the update responses (run T12), and
-detailed routing waits for those paths to be mended.
+check, flat timing and whole sign-off run have not been made. After its
+clock tree it misses setup by 75 ps at SS on the update responses (run
+T13), and on its global routes by 454 ps, with 1,137 slew misses, since
+the routed long nets are slower than the placement estimate and the clock
+arrivals spread further at FF. Detailed routing waits for those causes to
+be mended.

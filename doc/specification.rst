@@ -311,9 +311,9 @@ The outlines that go with the frozen RTL are these.
    * - ``bhangra_vnm``
      - 1,205.874 x 181.98
      - 1,203.714 x 179.82 (inset 1.08)
-     - 68.13% placed, 68.71% after the clock tree (cells, taps and the
+     - 68.30% placed, 68.93% after the clock tree (cells, taps and the
        partitions' area over the core)
-     - run T11
+     - run T13
 
 Utilization counts standard cells, taps and macros over the core, with fill
 and decap left out. The specification's 53% holds for each partition, and

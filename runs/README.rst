@@ -245,11 +245,23 @@ while it ran.
      - f342560 without ``-allow_setup_violations``
    * - `T13 <T13-second-response-stage.rst>`_
      - bhangra_vnm
-     - groute (global route without overflow, repair not finished)
-     - -75.2 (SS, after the clock tree), -406.9 (global-route parasitics)
-     - -461.5 (after the clock tree)
-     - +11.9 (SS), -1.4 (FF), after 10,581 hold buffers
+     - groute (repair finished in a second run of the stage)
+     - -75.2 (SS, after the clock tree); -453.6 (global routes, after repair)
+     - -461.5; -207,551.2
+     - +11.9 (SS), -1.4 (FF), after 10,581 hold buffers; -12.5 (SS),
+       -39.3 (FF) on the global routes
      - 0
      - not routed
-     - 74,994 cells, 12,036.1 um2, 68.93%
-     - 254f6fb
+     - 74,994 cells, 12,036.1 um2, 68.93% after the clock tree; 79,726
+       cells, 12,491.1 um2, 69.14% after global route
+     - 254f6fb; stage rerun with f1dc67e
+   * - `T14 <T14-column-second-stage.rst>`_
+     - bhangra_vnm
+     - cts; groute stopped in its congestion iterations (scratch run)
+     - -63.1 (SS, after the clock tree)
+     - -307.9
+     - -29.3 (SS), -12.3 (FF), after 12,254 hold buffers
+     - not removed after 13 extra iterations
+     - not routed
+     - 80,148 cells, 13,190.7 um2, 69.47%
+     - 254f6fb with the second stage moved into the column

@@ -68,8 +68,9 @@ Global route
 ------------
 
 Global routing had no overflow on any layer (26.4% of the resources used,
-1.92 m of wire). With global-route parasitics the same paths miss by
-407 ps at SS, because the hold buffers now drive their real wires::
+1.92 m of wire, 12 extra iterations). With global-route parasitics the same
+paths miss by 407 ps at SS, because the hold buffers now drive their routed
+wires::
 
     flow: groute_first slow: worst setup -406.9 ps, worst hold -14.0 ps
     flow: groute_first fast: worst setup -75.0 ps, worst hold -40.9 ps
@@ -77,7 +78,38 @@ Global routing had no overflow on any layer (26.4% of the resources used,
     hold12083/Y (HB2xp67_ASAP7_75t_L)    43.1 fF  835.7  298.8
     _55760_/Y (AND5x1_ASAP7_75t_L)       12.4 fF  184.6  315.4
 
-The stage's repair was left running as an observation and the run was not
-routed in detail. The fixes went into run T14: the second stage is moved
-into the center column after global placement, and hold repair keeps 50 ps
-of setup slack beyond each buffer that it inserts.
+The stage's repair_design then ran for 45 minutes without finishing, as in
+T11, and was stopped. A stack sample of a second attempt, with the
+incremental route opened first, showed every new buffer rebuilding the
+router's grid::
+
+    grt::Graph2D::InitLastUsage(int)
+    grt::FastRouteCore::run()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::ensureWireParasitic(...)
+    rsz::Resizer::resizeToTargetSlew(...)
+    rsz::RepairDesign::makeRepeater(...)
+
+The stage was rewritten to repair on placement parasitics inside the
+incremental route (commit f1dc67e) and run again on T13's clock tree, with
+a 50 ps setup margin on hold repair that was later dropped. It finished in
+30 minutes, and the global routes then read::
+
+    flow: design repaired 13:40:30
+    flow: timing repaired 13:57:49
+    flow: slow: worst setup -453.6 ps, setup TNS -207551.2 ps, worst hold -12.5 ps, hold TNS -70.3 ps
+    flow: fast: worst setup -48.2 ps, setup TNS -170.7 ps, worst hold -39.3 ps, hold TNS -7591.6 ps
+    flow: max slew violations 1137
+    flow: clock fast: 11456 registers, mean 454.9, min 426.0, max 523.3
+
+Repairs on placement parasitics do not see what the global routes show. A
+long net to ``u_part7``'s update request pins, driven by a BUFx24, has
+229.5 ps of wire delay and 690.7 ps of slew at its load, on a route of 71 um
+of M6 and 146 um of M7 in its guides. At FF the clock arrivals at the
+registers spread over 97 ps, against 44 ps after the clock tree, since the
+tree was built and balanced on an M5 estimate of its wires.
+
+Not run: detailed routing, since setup misses by hundreds of ps on the
+global routes. Next: find why the routed long nets are several times slower
+than the layers' resistance gives, and balance the clock tree on its global
+routes before hold repair.
