@@ -109,6 +109,20 @@ of M6 and 146 um of M7 in its guides. At FF the clock arrivals at the
 registers spread over 97 ps, against 44 ps after the clock tree, since the
 tree was built and balanced on an M5 estimate of its wires.
 
+The same global-route database, timed three ways in one session, shows
+how far the estimates lie apart (worst setup at SS, slew misses)::
+
+    corr: placement, signal priced as M4           worst setup -54.4 ps, slew misses 12
+    corr: placement, platform average wire         worst setup -127.0 ps, slew misses 43
+    corr: global routes                            worst setup -447.2 ps, slew misses 1144
+
+The layers do not explain the gap. Of the 700 mm of guides on the 3,457
+nets longer than 150 um, 22% lie on M2 and M3 and 78% on M4 to M7, which
+gives about 22 ohm/um, less than the platform's average of 32. Whether the
+global-route estimate is pessimistic here, as it can be after the clock
+tree on other kits, or the detailed routes will be as slow, is not known:
+no top has been extracted yet.
+
 Not run: detailed routing, since setup misses by hundreds of ps on the
 global routes. Next: find why the routed long nets are several times slower
 than the layers' resistance gives, and balance the clock tree on its global
