@@ -59,10 +59,11 @@ ps::
     hold12918/Y (HB2xp67_ASAP7_75t_L)    25.4 fF  475.8  222.9
     _55525_/Y (AND5x1_ASAP7_75t_L)        0.8 fF   32.6   92.4
 
-Hold repair checks a buffer against the path's setup slack when it inserts
-it, halfway between driver and load, and only backs it out if the worst
-setup slack of the whole design gets worse. Legalization then moves the
-buffer, and at SS it is about twice as slow as at FF.
+As OpenROAD's source reads (this was not measured), hold repair checks a
+buffer against the path's setup slack when it inserts it, halfway between
+driver and load, and backs it out only if the worst setup slack of the
+whole design gets worse. Legalization then moves the buffer, and at SS an
+HB2xp67 is about twice as slow as at FF.
 
 Global route
 ------------
