@@ -119,10 +119,14 @@ how far the estimates lie apart (worst setup at SS, slew misses)::
 
 The layers do not explain the gap. Of the 700 mm of guides on the 3,457
 nets longer than 150 um, 22% lie on M2 and M3 and 78% on M4 to M7, which
-gives about 22 ohm/um, less than the platform's average of 32. Whether the
-global-route estimate is pessimistic here, as it can be after the clock
-tree on other kits, or the detailed routes will be as slow, is not known:
-no top has been extracted yet.
+gives about 22 ohm/um, less than the platform's average of 32. Nor do the
+parasitics of the slow net named above. The SPEF that the global-route
+estimate writes for it (``estimate_parasitics -global_routing -spef_file``)
+holds 3.4 kohm and 40.7 fF with the load pin, its 145 um of M7 as 1.82 kohm
+and 21.4 fF, as the layers give, and an Elmore delay of 74.7 ps to its load,
+a third of the 229.5 ps in the timing report. Where the rest comes from is
+not known yet, and neither is whether the detailed routes will be as slow:
+no top has been extracted.
 
 Not run: detailed routing, since setup misses by hundreds of ps on the
 global routes. Next: find why the routed long nets are several times slower
