@@ -119,14 +119,23 @@ how far the estimates lie apart (worst setup at SS, slew misses)::
 
 The layers do not explain the gap. Of the 700 mm of guides on the 3,457
 nets longer than 150 um, 22% lie on M2 and M3 and 78% on M4 to M7, which
-gives about 22 ohm/um, less than the platform's average of 32. Nor do the
-parasitics of the slow net named above. The SPEF that the global-route
-estimate writes for it (``estimate_parasitics -global_routing -spef_file``)
-holds 3.4 kohm and 40.7 fF with the load pin, its 145 um of M7 as 1.82 kohm
-and 21.4 fF, as the layers give, and an Elmore delay of 74.7 ps to its load,
-a third of the 229.5 ps in the timing report. Where the rest comes from is
-not known yet, and neither is whether the detailed routes will be as slow:
-no top has been extracted.
+gives about 22 ohm/um, less than the platform's average of 32. Nor does
+timing both corners in one session: the estimate's SPEF, written from a
+fresh global route of the same database (``estimate_parasitics
+-global_routing -spef_file``) and read back with the slow corner alone,
+gives -496.4 ps at SS and 787 slew misses. Its worst path is the control
+block's reset fanout, where an OR3x1 drives 22.4 fF of routed wire::
+
+    hold16560/Y (HB2xp67_ASAP7_75t_L)     8.7 fF  120.5   97.7
+    wire8746/Y (BUFx16f_ASAP7_75t_L)     64.8 fF   19.4   61.6
+    _74263_/Y (OR3x1_ASAP7_75t_L)        22.4 fF  230.5  655.4
+    -496.4 slack (VIOLATED)
+
+With the placement estimate no path was worse than -54.4 ps, so that
+estimate read such loads far smaller, and the repairs made on it left them. Repairs on the global routes are needed, without the router
+rebuilding its grid for each buffer, for example on a SPEF of the
+estimate read back as static parasitics. No top has been extracted yet, so
+how far the detailed routes follow the global ones is not known.
 
 Not run: detailed routing, since setup misses by hundreds of ps on the
 global routes. Next: find why the routed long nets are several times slower
