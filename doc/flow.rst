@@ -396,6 +396,6 @@ as unclocked there. The top has not been routed in detail, so its layout
 check, flat timing and whole sign-off run have not been made. After its
 clock tree it misses setup by 75 ps at SS on the update responses (run
 T13), and on its global routes by 454 ps, with 1,137 slew misses, since
-the routed long nets are slower than the placement estimate and the clock
-arrivals spread further at FF. Detailed routing waits for those causes to
+the global routes load gates far more than the placement estimate that the
+repairs used, and the clock arrivals spread further at FF. Detailed routing waits for those causes to
 be mended.

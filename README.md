@@ -92,9 +92,10 @@ run repeats exactly.
   stages of their own and the 5% derate takes about 60 ps from every path
   between registers that share little of their 700 ps of clock path. Some
   of those buffers land on the update responses, an HB2xp67 driving 25 to
-  43 fF of wire in 220 to 300 ps. The routed long nets are several times
-  slower than the placement estimate, and the clock arrivals spread from
-  44 to 97 ps at FF on the global routes. `runs/T13-second-response-stage.rst`
+  43 fF of wire in 220 to 300 ps. The global routes load gates far more
+  than the placement estimate that the repairs used (an OR3x1 drives
+  22.4 fF in 655 ps), and the clock arrivals spread from 44 to 97 ps at FF
+  on them. `runs/T13-second-response-stage.rst`
   and `runs/T14-column-second-stage.rst` give the figures.
 - The top's GDS, its whole sign-off run, its layout check, flat timing, IR
   drop and its scan shift and four-state runs on a routed netlist have not
