@@ -188,8 +188,8 @@ a review of the floorplan change that followed the first routed runs.
        254f6fb, the lookup latency unchanged), and run T13 misses by 75 ps
        there, again with hold buffers on the path. Moving that stage into
        the column (run T14) left 63 ps and crowded the global route. The
-       hold buffers on these paths, and the routed long nets, are the open
-       causes.
+       hold buffers on these paths, and the loads that the global routes
+       give weak gates, are the open causes.
      - Setup at SS after the clock tree and at sign-off on the reorder
        buffer and update engine paths (runs T11 to T14)
    * - DR-21
