@@ -265,3 +265,14 @@ while it ran.
      - not routed
      - 80,148 cells, 13,190.7 um2, 69.47%
      - 254f6fb with the second stage moved into the column
+   * - `T15 <T15-repair-on-route-spef.rst>`_
+     - bhangra_vnm
+     - groute probe: repair on the global routes' SPEF, then a fresh
+       global route (scratch run)
+     - -496.4 before, -47.0 after repair, -412.4 on the fresh route
+     - -197.5 ns, -0.1 ns, -118.1 ns
+     - not run (slow corner only)
+     - 0
+     - not routed
+     - T13's global-route database, 274 buffers inserted and 270 removed
+     - f1dc67e, T13's stage output

@@ -95,8 +95,11 @@ run repeats exactly.
   43 fF of wire in 220 to 300 ps. The global routes load gates far more
   than the placement estimate that the repairs used (an OR3x1 drives
   22.4 fF in 655 ps), and the clock arrivals spread from 44 to 97 ps at FF
-  on them. `runs/T13-second-response-stage.rst`
-  and `runs/T14-column-second-stage.rst` give the figures.
+  on them. Repaired on a SPEF of its global routes, the top reads -47 ps,
+  but a fresh global route of that netlist reads -412 ps again (T15), so
+  the repairs have to follow the routes that detailed routing will use.
+  `runs/T13-second-response-stage.rst` to `runs/T15-repair-on-route-spef.rst`
+  give the figures.
 - The top's GDS, its whole sign-off run, its layout check, flat timing, IR
   drop and its scan shift and four-state runs on a routed netlist have not
   been made.
