@@ -49,9 +49,9 @@ left are again the update responses, now from the second stage::
     -73.7 Startpoint: rx_upd_rsp_valid[1]$_SDFF_PN0_ | Endpoint: u_control.u_update_engine.way0_done$_DFFE_PP_
     -46.7 Startpoint: rx_upd_rsp_data[234]$_DFF_P_ | Endpoint: u_control.u_update_engine.way1_data[6]$_DFFE_PP_
 
-The path report gives two causes. The placer, which places for wire
-length, left the second stage beside the first, far from the engine, so
-the long leg still ends in the engine's merge. And five hold buffers stand
+The path report gives two causes. The path still carries long wires into
+the engine's merge, so the placer, which places for wire length, did not
+put the second stage beside the engine. And five hold buffers stand
 on the worst path, one of them an HB2xp67 that drives 25 fF of wire in 223
 ps::
 

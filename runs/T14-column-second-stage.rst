@@ -49,7 +49,7 @@ it still carries hold buffers, one an HB2xp67 driving 25.4 fF in 222 ps::
     -63.1 slack (VIOLATED)
 
 The setup margin did not keep hold buffers off the paths that need their
-setup slack, and left more hold misses. The move cost 1,045 um2 of buffers
-on the long first leg, and global routing, which took 7 minutes on T13,
+setup slack, and left more hold misses. With the move the placed cell
+area grew by 1,045 um2, and global routing, which took 7 minutes on T13,
 had not removed its overflow after 13 extra iterations and 32 minutes.
 The run was stopped there.
