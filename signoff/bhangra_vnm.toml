@@ -37,6 +37,32 @@ lef = "build/flow/vnm_partition/views/vnm_partition.lef"
 gds = "build/flow/vnm_partition/final.gds"
 lib = { slow = "build/flow/vnm_partition/views/vnm_partition_SS.lib", typical = "build/flow/vnm_partition/views/vnm_partition_TT.lib", fast = "build/flow/vnm_partition/views/vnm_partition_FF.lib" }
 
+# header bits that both formats fix at zero, and the two fixed bits of the
+# UDP source port
+[[allow]]
+what = "constant_output"
+names = [
+    "tx0_rsp_header[0]", "tx0_rsp_header[1]", "tx0_rsp_header[2]", "tx0_rsp_header[3]", "tx0_rsp_header[4]", "tx0_rsp_header[5]",
+    "tx0_rsp_header[6]", "tx0_rsp_header[7]", "tx0_rsp_header[32]", "tx0_rsp_header[33]", "tx0_rsp_header[34]", "tx0_rsp_header[37]",
+    "tx0_rsp_header[39]", "tx0_rsp_header[41]", "tx0_rsp_header[43]", "tx0_rsp_header[44]", "tx0_rsp_header[47]", "tx0_rsp_header[48]",
+    "tx0_rsp_header[49]", "tx0_rsp_header[50]", "tx0_rsp_header[51]", "tx0_rsp_header[52]", "tx0_rsp_header[53]", "tx0_rsp_header[54]",
+    "tx0_rsp_header[55]", "tx0_rsp_header[56]", "tx0_rsp_header[57]", "tx0_rsp_header[58]", "tx0_rsp_header[60]", "tx0_rsp_header[61]",
+    "tx0_rsp_header[62]", "tx0_rsp_header[63]", "tx0_rsp_udp_sport[14]", "tx0_rsp_udp_sport[15]", "tx1_rsp_header[0]", "tx1_rsp_header[1]",
+    "tx1_rsp_header[2]", "tx1_rsp_header[3]", "tx1_rsp_header[4]", "tx1_rsp_header[5]", "tx1_rsp_header[6]", "tx1_rsp_header[7]",
+    "tx1_rsp_header[32]", "tx1_rsp_header[33]", "tx1_rsp_header[34]", "tx1_rsp_header[37]", "tx1_rsp_header[39]", "tx1_rsp_header[41]",
+    "tx1_rsp_header[43]", "tx1_rsp_header[44]", "tx1_rsp_header[47]", "tx1_rsp_header[48]", "tx1_rsp_header[49]", "tx1_rsp_header[50]",
+    "tx1_rsp_header[51]", "tx1_rsp_header[52]", "tx1_rsp_header[53]", "tx1_rsp_header[54]", "tx1_rsp_header[55]", "tx1_rsp_header[56]",
+    "tx1_rsp_header[57]", "tx1_rsp_header[58]", "tx1_rsp_header[60]", "tx1_rsp_header[61]", "tx1_rsp_header[62]", "tx1_rsp_header[63]",
+    "tx1_rsp_udp_sport[14]", "tx1_rsp_udp_sport[15]"
+]
+reason = "the VXLAN header (RFC 7348) and the Geneve header without options (RFC 8926) both hold these bits at zero, and the UDP source port is {2'b11, flow_hash[13:0]}, so synthesis ties them"
+
+# word address bits and the flow hash bits that the source port leaves out
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "tx0_req_flow_hash[14]", "tx0_req_flow_hash[15]", "tx1_req_flow_hash[14]", "tx1_req_flow_hash[15]"]
+reason = "the registers are 32-bit words on word addresses, and the UDP source port takes only flow_hash[13:0]"
+
 [files]
 synth = "build/flow/bhangra_vnm/synth.v"
 odb = "build/flow/bhangra_vnm/final.odb"
