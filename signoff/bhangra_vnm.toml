@@ -63,6 +63,39 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "tx0_req_flow_hash[14]", "tx0_req_flow_hash[15]", "tx1_req_flow_hash[14]", "tx1_req_flow_hash[15]"]
 reason = "the registers are 32-bit words on word addresses, and the UDP source port takes only flow_hash[13:0]"
 
+# clock-domain crossings between apb_pclk and clk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_command_link.u_request_sync.d", "u_control.u_apb_slave.u_acknowledge_sync.d",
+    "u_control.u_apb_slave.u_ready_sync.d", "u_control.u_apb_slave.u_busy_sync.d"]
+reason = "the request, acknowledge, ready and busy levels of the command handshake each pass a two-flop vnm_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "rst_n is asynchronous and enters the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "apb_presetn is asynchronous and enters the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.request_write", "u_control.request_index", "u_control.request_wdata",
+    "u_control.request_key", "u_control.request_value"]
+to = ["u_control.command_write", "u_control.command_index", "u_control.command_wdata",
+    "u_control.command_key", "u_control.command_value"]
+reason = "the APB side holds the command fields from before the request rises until the acknowledge, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_rdata", "u_control.response_error"]
+to = ["apb_prdata", "apb_pslverr"]
+reason = "the core holds the response from before the acknowledge rises until the request falls, and the APB side loads it on the synchronized acknowledge"
+
 [files]
 synth = "build/flow/bhangra_vnm/synth.v"
 odb = "build/flow/bhangra_vnm/final.odb"
