@@ -67,9 +67,11 @@ top-gds: $(TOP)/final.gds
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl
 $(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
 $(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
-$(TOP)/final.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
+$(TOP)/eco.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
+$(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 
 $(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)
+$(TOP)/eco.odb: private override THREADS := $(ROUTE_THREADS)
 
 # Draw the routed top
 $(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl

@@ -30,10 +30,11 @@ step() {
     echo "signoff_all: ${results[-1]}"
 }
 
-# Run the command at one level; OPEN counts as open, PARTIAL never passes
+# Run the command at one level; OPEN counts as open, PARTIAL never passes.
+# Each run writes its figures to runs/signoff.csv, which is committed after it.
 level() {
     local name=$1
-    signoff run "signoff/$name.toml" -j "$JOBS" | tee "$OUT/$name.verdict"
+    signoff run "signoff/$name.toml" -j "$JOBS" --record | tee "$OUT/$name.verdict"
     local verdict
     verdict=$(grep -E "^SIGNOFF " "$OUT/$name.verdict" | tail -1)
     case "$verdict" in
