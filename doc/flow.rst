@@ -396,17 +396,18 @@ global-route parasitics made the router rebuild its grid for every new
 buffer, and did not finish in 45 minutes (runs T11 and T13). Run this way,
 the stage takes about an hour, a third of it in the first route.
 
-The ``eco`` stage then repairs the routed top. It extracts the routed wires with the platform's rules, reads the SPEF into both scenes and,
-with the fill removed and inside an incremental global route, repairs slew,
-setup at SS (10 ps margin) and hold at FF. Cells that the repair left alone
-are locked while the new and resized ones are legalized, and only the nets of
-changed cells lose their wires. The stage also puts three ``HB4xp67`` ahead
-of the first stage of the core reset synchronizer, because in shift mode
-``rst_n`` is timed for hold against that flop's late clock branch, which the
-functional repair never sees. The freed nets are then routed again in the
-same session, which needs about 28 GB, and the rows are filled again. A new or split net has no
-extracted parasitics during the repair, so the repair is optimistic there,
-and the final stage's extraction gives the figures that count.
+The ``eco`` stage then repairs the routed top. It extracts the routed wires
+with the platform's rules, reads the SPEF into both scenes and, with the fill
+removed and inside an incremental global route, repairs slew, setup at SS (10
+ps margin) and hold at FF. Cells that the repair left alone are locked while
+the new and resized ones are legalized, and only the nets of changed cells
+lose their wires. The stage also puts three ``HB4xp67`` ahead of the first
+stage of the core reset synchronizer, because in shift mode ``rst_n`` is timed
+for hold against that flop's late clock branch, which the functional repair
+never sees. The freed nets are then routed again in the same session, which
+needs about 28 GB, and the rows are filled again. A new or split net has no
+extracted parasitics during the repair, so the repair is optimistic there, and
+the final stage's extraction gives the figures that count.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.
@@ -417,11 +418,15 @@ Not yet done
 The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
 as unclocked there. The top is routed in detail and streamed to GDS (run
-T16), but extracted it misses setup by 271 ps at SS, against 126 ps on its
-global routes and 46 ps after its clock tree, and it has had no whole
-sign-off run and no timing repair on the routed database.
-The repairs of the global-route stage run on placement parasitics and cost
-63 ps of setup on the routes, and a path between a band and the column
-shares only the root of the tree, so the derate falls on some 1,400 ps of
-clock path. Sharing the band taps' delay with the column ahead of the
-trunks, with a trunk of their own for the partitions, is the next change.
+T16). Extracted, it missed setup by 271 ps at SS before the ``eco`` stage,
+against 126 ps on its global routes and 46 ps after its clock tree. The
+repairs of the global-route stage run on placement parasitics and cost 63 ps
+of setup on the routes, and a path between a band and the column shares only
+the root of the tree, so the derate falls on some 1,400 ps of clock path.
+Sharing the band taps' delay with the column ahead of the trunks, with a
+trunk of their own for the partitions, is the next change to the tree.
+
+The first whole sign-off run of the top (run T19) also showed that the top's
+chains rewire the partitions' ``scan_in`` pins, which the equivalence checks
+compare with the RTL. Stitching each partition's segment first, straight from
+its port, keeps those pins as the RTL wires them.

@@ -311,3 +311,14 @@ while it ran.
      - not routed
      - not read
      - 35f0a8d with chains ordered by leaf clock net
+   * - `T19 <T19-first-whole-signoff.rst>`_
+     - bhangra_vnm
+     - whole sign-off run on T16's layout, FAIL (equiv, rtl, structure,
+       crossings, ir, clocks, record; slack and electrical open)
+     - -270.7 (sign-off, func)
+     - -109 ns
+     - -7.8 (sign-off, FF, func); -87.9 (SS, shift)
+     - 0
+     - drc passed on 460 of 2,299 windows
+     - 12,061 um2 of top cells
+     - 4a58dee (configuration), layout of 35f0a8d

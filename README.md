@@ -22,12 +22,13 @@ has changed once since, for a report line (a second repeater stage on the
 update responses, commit 254f6fb). The partition `vnm_partition` is routed
 to GDS on its 132.3 x 129.6 um outline and passed a whole `signoff` run
 (SIGNOFF PASS, run P9, scripts of commit 898b4f3; a second whole run on
-the same layout, from the checkout of commit f1c3e95, passed as well). The top is routed in detail without a router violation and
-streamed to GDS (run T16), and passes the project's layout check. Extracted,
-it misses setup by 271 ps at SS, so it is not signed off. The sign-off
-command's timing checks alone gave the same figure and 2,145 slew misses;
-the top has had no whole sign-off run. The open items are listed below and
-in `signoff/pending`.
+the same layout, from the checkout of commit f1c3e95, passed as well). The
+top is routed in detail without a router violation and streamed to GDS (run
+T16), and passes the project's layout check. Extracted, it misses setup by
+271 ps at SS. Its first whole `signoff` run (run T19) failed: 21 checks
+passed, including drc, lvs, routing, grid, power, gatesim, bench, coverage
+and mutants, and slack, electrical, ir, clocks, equiv and rtl stay open.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ in `signoff/pending`.
 | strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, routed top) | T16, 35f0a8d |
 | routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation | P9, 898b4f3; T16, 35f0a8d |
 | SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.33% (routed) | P9; T16 |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top not run | P9, 898b4f3 |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 70.0% worst on VDD on one M1 rail beside the partitions, 1.47% mean, 4.27% worst on VSS (sign-off, fails) | P9, 898b4f3; T19 |
 | modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through both partition chains passes on the routed netlist | P9; T11 |
 | no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T16 |
 | cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 46,601 at synthesis | first synthesis at depth 12; top at 254f6fb |
@@ -65,7 +66,7 @@ Debian package `rumur`.
 | `make test` | the CI run: model tests, both benches with coverage and mutants, the partition flow through placement with its checks, and the early sign-off of both levels |
 | `make partition`, `make top` | synthesis, floorplan, power grid, pins and placement of a level |
 | `make partition-final` | the partition's clock tree, routing, fill and GDS |
-| `make top-final` | the top's clock tree, routing, fill and GDS, on the routed partition's views |
+| `make top-final` | the top's clock tree, routing, timing repair on the routed database, fill and GDS, on the routed partition's views |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours, outside CI) |
 | `make model` | the Murphi models of relocation and of the bank pipeline (outside CI) |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of a level |
@@ -85,25 +86,16 @@ run repeats exactly.
 
 ## Open items
 
-- The top misses setup after its clock tree (-75.2 ps at SS in T13, on the
-  second repeater stage of the update responses into the update engine,
-  review finding DR-20) and on its global routes (-453.6 ps, 1,137 slew
-  misses), so it has not been routed in detail. Three causes are open. Hold
-  repair puts some 10,000 buffers on short paths between clock taps, since
-  the taps near the root wait for the far ends of the trunk through delay
-  stages of their own and the 5% derate takes about 60 ps from every path
-  between registers that share little of their 700 ps of clock path. Some
-  of those buffers land on the update responses, an HB2xp67 driving 25 to
-  43 fF of wire in 220 to 300 ps. The global routes load gates far more
-  than the placement estimate that the repairs used (an OR3x1 drives
-  22.4 fF in 655 ps), and the clock arrivals spread from 44 to 97 ps at FF
-  on them. Repaired on a SPEF of its global routes, the top reads -47 ps,
-  but a fresh global route of that netlist reads -412 ps again (T15), so
-  the repairs have to follow the routes that detailed routing will use.
-  `runs/T13-second-response-stage.rst` to `runs/T15-repair-on-route-spef.rst`
-  give the figures.
-- The top's GDS, its whole sign-off run, its layout check, flat timing, IR
-  drop and its scan shift and four-state runs on a routed netlist have not
-  been made.
+- The routed top misses setup at SS. The worst paths run from the update
+  engine's request registers in the center column to the far partitions
+  (`u_part7/rx_upd_req_data`) and from the update responses into the engine's
+  merge. Paths between the bands and the column share only the root of the
+  clock tree, so the 5% derate falls on some 1,400 ps of clock path.
+- The whole sign-off run of the top also fails `equiv` and `rtl` on the
+  16 partition scan inputs that the top's chains rewire, `ir` (the top grid
+  misses its 1.5% share, worst on the M1 rail beside the partitions' lower
+  edge) and `clocks` (76.3 ps of clock slew at TT on the APB reset
+  synchronizer, against 60 ps). `runs/T19-first-whole-signoff.rst` gives
+  the lines and the next fixes.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
