@@ -343,8 +343,8 @@ Top clock tree and routing
 --------------------------
 
 ``make top-final`` takes the placed top through ``cts``, ``groute``,
-``droute``, ``eco`` and ``final`` in ``flow/bhangra_vnm/`` and streams its GDS
-with the partition's layout merged in. The clock stage builds the tree of the plan by
+``droute``, ``eco_repair``, ``eco`` and ``final`` in ``flow/bhangra_vnm/`` and
+streams its GDS with the partition's layout merged in. The clock stage builds the tree of the plan by
 hand: a root buffer in the north band above the center column, trunks of
 ``BUFx12`` repeaters every 88 um east and west along both bands and down the
 column, a buffer under each repeater for the registers around it and another
@@ -396,18 +396,22 @@ global-route parasitics made the router rebuild its grid for every new
 buffer, and did not finish in 45 minutes (runs T11 and T13). Run this way,
 the stage takes about an hour, a third of it in the first route.
 
-The ``eco`` stage then repairs the routed top. It extracts the routed wires
-with the platform's rules, reads the SPEF into both scenes and, with the fill
-removed and inside an incremental global route, repairs slew, setup at SS (10
-ps margin) and hold at FF. Cells that the repair left alone are locked while
-the new and resized ones are legalized, and only the nets of changed cells
-lose their wires. The stage also puts three ``HB4xp67`` ahead of the first
-stage of the core reset synchronizer, because in shift mode ``rst_n`` is timed
-for hold against that flop's late clock branch, which the functional repair
-never sees. The freed nets are then routed again in the same session, which
-needs about 28 GB, and the rows are filled again. A new or split net has no
-extracted parasitics during the repair, so the repair is optimistic there, and
-the final stage's extraction gives the figures that count.
+The routed top is then repaired in two stages. ``eco_repair`` extracts the
+routed wires with the platform's rules, reads the SPEF into both scenes and,
+with the fill removed and inside an incremental global route, repairs slew,
+setup at SS (10 ps margin) and hold at FF. Cells that the repair left alone
+are locked while the new and resized ones are legalized. The stage also puts
+three ``HB4xp67`` ahead of the first stage of the core reset synchronizer,
+because in shift mode ``rst_n`` is timed for hold against that flop's late
+clock branch, which the functional repair never sees. It saves the database
+with the new global routes. ``eco`` then takes the wires off every signal net
+and routes the whole top again in detail, because with the old wires kept on
+the untouched nets the router counted 2.9 million violations in its first
+pass. Routing runs in a session of its own, since with the SPEF still loaded
+the process grew past 27 GB and was killed for memory. A new
+or split net has no extracted parasitics during the repair, so the repair is
+optimistic there, and the final stage's extraction gives the figures that
+count.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.

@@ -67,7 +67,8 @@ top-gds: $(TOP)/final.gds
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl
 $(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
 $(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
-$(TOP)/eco.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
+$(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl
+$(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 
 $(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)

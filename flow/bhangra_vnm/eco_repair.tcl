@@ -1,0 +1,113 @@
+# Top timing repair on the routed database
+
+source flow/bhangra_vnm/setup.tcl
+source flow/common/corners.tcl
+source flow/common/backend_report.tcl
+load_corners
+
+# Time the partitions at FF by their own fast view
+read_liberty -corner fast ${block_libs}_FF.lib
+set fast_libs [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
+define_scene fast -mode default -liberty $fast_libs
+
+read_stage droute
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# Extract the routed wires and time every scene on them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $build_dir/eco_routed.spef
+}
+set summary [open $build_dir/eco_timing.txt w]
+report_corners eco_routed $summary
+
+# Note each cell's master and place, to find the cells that the repair touches
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair slew, setup at SS and hold at FF, with the scan enable free as in
+# the earlier stages
+remove_fillers
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+global_route -start_incremental
+repair_design
+puts "flow: design repaired [clock format [clock seconds] -format %T]"
+repair_timing -setup -setup_margin 10
+puts "flow: setup repaired [clock format [clock seconds] -format %T]"
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+puts "flow: hold repaired [clock format [clock seconds] -format %T]"
+report_corners eco_repaired $summary
+close $summary
+sta::redirect_file_append_begin $build_dir/eco_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -scenes slow -fields {capacitance slew fanout}
+sta::redirect_file_end
+
+# Delay rst_n into the core reset synchronizer by three hold buffers. In
+# shift mode the port's hold is timed against the first stage's late clock
+# branch, and T16 missed it by 87.9 ps at SS and 50.7 ps at FF. The func
+# mode bounds only the wire's maximum delay, so its hold repair never sees
+# the path. Each HB4xp67 adds about 52 ps at SS and 29 ps at FF.
+set reset_capture [get_pins u_core_reset_sync.stage1*/D]
+set micron [$block getDbUnitsPerMicron]
+set location [lmap coordinate [[$block findInst [get_name [get_cells -of_objects $reset_capture]]] getLocation] {
+    expr {double($coordinate) / $micron}
+}]
+foreach stage {0 1 2} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_capture -location $location \
+        -buffer_name reset_hold_$stage -net_name reset_hold_net_$stage
+}
+puts "flow: three hold buffers ahead of [get_full_name $reset_capture]"
+
+# Lock the cells that the repair left alone, so that legalizing moves only
+# new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {50 20}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net that has a new, resized or moved cell on it
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "flow: $changed_cells cells changed, [dict size $changed_nets] nets to route again"
+
+# Route those nets globally, and save the database for detailed routing in
+# a session of its own: with the extracted parasitics still loaded, detailed
+# routing grew past 27 GB
+global_route -end_incremental -resistance_aware
+write_stage eco_repair
