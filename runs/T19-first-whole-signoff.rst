@@ -61,14 +61,22 @@ flops after it.
 
 The VDD minimum lies on the M1 rail at y 25.65 um, between x 820 and 835 um,
 which is 0.54 um below the partitions' lower edge (y 26.19 um) and so on
-the edge of the halo that the top's grid keeps round them. The mean VDD drop
-is 10.3 mV (1.47%), so the top's grid misses its share even away from that
-rail. Its M7 to M9 straps and the rows along the partition edges need
-rework.
+the edge of the halo that the top's grid keeps round them. The rails along
+the partitions' upper edge drop as far (up to 68% in 100 um bins). Each
+partition appears in the drop map as one node at its center, where the
+command counts its 42 mW, and those nodes drop 3.6 to 4.4%. The mean VDD
+drop is 10.3 mV (1.47%), so the top's grid misses its share even away from
+those rails. The path from M9 down to the partitions' M6 pins and the rows
+along the partition edges need rework.
 
 ``clocks`` fails at TT only::
 
     fail slew/func/TT: 76.253 ps (at most 60), u_apb_reset_sync.stage1$_DFF_P_/CLK; 2 of 11602 pins over
+
+Both flops of the APB reset synchronizer stand at x 401.7 um in the north
+band, on the leaf net ``clknet_4_5_0_apb_pclk``, whose buffer is at x
+500.2 um beside its other loads (four ``apb_prdata`` flops at x 516 um). A
+leaf buffer beside the two flops would mend it.
 
 ``slack`` and ``electrical`` gave the figures of the timing-only run on the
 same layout: setup -270.7 ps at SS in func (2,183 endpoints, TNS -109 ns),
