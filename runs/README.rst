@@ -322,3 +322,14 @@ while it ran.
      - drc passed on 460 of 2,299 windows
      - 12,061 um2 of top cells
      - 4a58dee (configuration), layout of 35f0a8d
+   * - `T21 <T21-partition-first-chains.rst>`_
+     - bhangra_vnm
+     - probe: chains that start at the partition, on T16's placed netlist;
+       scan shift PASS (17 chains, 42,826 flops)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as T16 placed, less 24 chain buffers
+     - 35f0a8d with a scratch stitching order
