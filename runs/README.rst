@@ -322,6 +322,18 @@ while it ran.
      - drc passed on 460 of 2,299 windows
      - 12,061 um2 of top cells
      - 4a58dee (configuration), layout of 35f0a8d
+   * - `T20 <T20-routed-repair.rst>`_
+     - bhangra_vnm
+     - eco_repair done; eco (detailed route) still running at the
+       session's end, 594 violations after 11 passes
+     - -270.7 extracted before repair; -127.2 after repair (estimate, new
+       nets unextracted)
+     - -4.58 ns over endpoints after repair (estimate)
+     - -14.2 (FF) before, +8.0 (FF) after repair (estimate)
+     - not reported by the incremental route
+     - not finished
+     - 2,092 cells changed, 226 hold buffers added
+     - cfe603d
    * - `T21 <T21-partition-first-chains.rst>`_
      - bhangra_vnm
      - probe: chains that start at the partition, on T16's placed netlist;

@@ -28,7 +28,10 @@ T16), and passes the project's layout check. Extracted, it misses setup by
 271 ps at SS. Its first whole `signoff` run (run T19) failed: 21 checks
 passed, including drc, lvs, routing, grid, power, gatesim, bench, coverage
 and mutants, and slack, electrical, ir, clocks, equiv and rtl stay open.
-The open items are listed below and in `signoff/pending`.
+A timing repair on the routed top's extracted wires (run T20) estimated
+-127.2 ps at SS before routing again. Its detailed route has not finished,
+so T16 stays the routed top of record. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -88,7 +91,8 @@ run repeats exactly.
 
 - The routed top misses setup at SS. The worst paths run from the update
   engine's request registers in the center column to the far partitions
-  (`u_part7/rx_upd_req_data`) and from the update responses into the engine's
+  (`u_part7/rx_upd_req_data`, -127.2 ps after the repair of run T20, which
+  did not reach them) and from the update responses into the engine's
   merge. Paths between the bands and the column share only the root of the
   clock tree, so the 5% derate falls on some 1,400 ps of clock path.
 - The whole sign-off run of the top also fails `equiv` and `rtl` on the
@@ -96,6 +100,9 @@ run repeats exactly.
   misses its 1.5% share, worst on the M1 rail beside the partitions' lower
   edge) and `clocks` (76.3 ps of clock slew at TT on the APB reset
   synchronizer, against 60 ps). `runs/T19-first-whole-signoff.rst` gives
-  the lines and the next fixes.
+  the lines and the next fixes. Probe T21 showed that chains which start at
+  the partition, straight from their ports, still shift correctly.
+- `make signoff` has not yet run to its end in one piece. Its steps ran one
+  by one on T16's layout.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
