@@ -325,7 +325,7 @@ while it ran.
    * - `T20 <T20-routed-repair.rst>`_
      - bhangra_vnm
      - eco_repair done; eco (detailed route) still running at the
-       session's end, 594 violations after 11 passes
+       session's end, 494 violations after 12 passes
      - -270.7 extracted before repair; -127.2 after repair (estimate, new
        nets unextracted)
      - -4.58 ns over endpoints after repair (estimate)

@@ -73,7 +73,7 @@ Three ways of routing the repaired top were run:
      - 2.9 million violations at 60% of the first pass, stopped
    * - every signal wire taken off, whole top routed again on the repaired
        global routes (the committed ``eco`` stage)
-     - 54,001 violations after the first pass and 594 after the eleventh
+     - 54,001 violations after the first pass and 494 after the twelfth
        (T16: 45,913 and then 2 from the 22nd pass), still running at the
        session's end
 
