@@ -67,7 +67,7 @@ top-gds: $(TOP)/final.gds
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl
 $(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
 $(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
-$(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl
+$(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl flow/common/hold_buffers.tcl
 $(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 

@@ -3,6 +3,7 @@
 source flow/bhangra_vnm/setup.tcl
 source flow/common/corners.tcl
 source flow/common/backend_report.tcl
+source flow/common/hold_buffers.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view
@@ -37,6 +38,14 @@ remove_fillers
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 global_route -start_incremental
+
+# Take off the hold buffers that the setup paths carry and no hold path
+# needs, ahead of the setup repair. On T23's clock-stage netlist the worst
+# path (-34.4 ps at SS) ran through four of them in the update-response
+# merge, whose worst hold path had 233 ps of slack at FF, and taking off the
+# 20 such buffers left -2.9 ps.
+lassign [remove_spare_hold_buffers 20.0] found removed
+puts "flow: $removed of $found hold buffers on failing setup paths taken off"
 repair_design
 puts "flow: design repaired [clock format [clock seconds] -format %T]"
 repair_timing -setup -setup_margin 10
