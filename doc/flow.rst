@@ -411,7 +411,13 @@ the stage takes about an hour, a third of it in the first route.
 The routed top is then repaired in two stages. ``eco_repair`` extracts the
 routed wires with the platform's rules, reads the SPEF into both scenes and,
 with the fill removed and inside an incremental global route, repairs slew,
-setup at SS (10 ps margin) and hold at FF. Cells that the repair left alone
+setup at SS (10 ps margin) and hold at FF. Ahead of the repair it takes off
+every hold buffer on a failing setup path whose worst hold path has more
+slack than the buffer's delay and 20 ps (``flow/common/hold_buffers.tcl``).
+Hold repair at the clock stage leaves such buffers behind on shared nodes of
+the update-response merge, where T23's worst setup path ran through four of
+them with 233 ps of hold slack at FF, and the resizer's own buffer removal
+declines them (RSZ-0097). Cells that the repair left alone
 are locked while the new and resized ones are legalized. The stage also puts
 three ``HB4xp67`` ahead of the first stage of the core reset synchronizer,
 because in shift mode ``rst_n`` is timed for hold against that flop's late

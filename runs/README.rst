@@ -358,11 +358,22 @@ while it ran.
      - dabaa2b, scripts to d2d56aa
    * - `T23 <T23-request-repeaters-apart.rst>`_
      - bhangra_vnm
-     - cts
-     - -34.4
-     - -0.31 ns
-     - +11.8 (SS), +6.1 (FF)
+     - groute
+     - -34.4 after the tree; -97.4 on the global routes
+     - -0.31 ns; -7.23 ns
+     - +11.8 (SS), +6.1 (FF); -1.1 (SS), +1.8 (FF)
+     - 0
      - not routed
-     - not routed
-     - 73,991 cells, 12,189.3 um2, 69.00%
+     - 73,991 cells, 12,189.3 um2, 69.00% after the tree; 78,497, 12,570.3 um2, 69.18%
      - 519154b
+   * - `T24 <T24-register-tree-probe.rst>`_
+     - bhangra_vnm
+     - probe: a register tree on its own root, on T23's placement; stopped
+       in the clock stage's first hold repair
+     - -93.4 before repair (T23 -73.5)
+     - not read
+     - -113.3 (SS), -72.9 (FF) before repair; 9,980 hold endpoints (T23 6,039)
+     - not routed
+     - not routed
+     - not read
+     - 519154b with a scratch clock stage

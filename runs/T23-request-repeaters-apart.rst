@@ -66,5 +66,68 @@ from one update response valid::
 On the stage's netlist the scan shift simulation passes through all 17
 chains (44,059 flops), and the four-state run after reset passes (10 control
 outputs known, 12 lookup checks on the cleared tables). The stage's database
-is the start of the next step, global routing. Nothing after the clock tree
-has run on T23.
+is the start of the next step, global routing.
+
+Global route
+------------
+
+Global routing ran through make on eight threads in 60 minutes, 23 of them
+in the router. No layer overflows, and the repair on the global routes left
+the update engine's own paths worst::
+
+    [INFO GRT-0096] Final congestion report:
+    Total         11548313       3027557           26.22%             0 /  0 /  0
+    flow: slow: worst setup -97.4 ps, setup TNS -7226.0 ps, worst hold -1.1 ps, hold TNS -1.5 ps
+    flow: fast: worst setup 206.5 ps, setup TNS 0.0 ps, worst hold 1.8 ps, hold TNS 0.0 ps
+    flow: max slew violations 750
+    flow: standard cells 78497, 12570.3 um2
+    flow: utilization 69.18%
+
+All ten worst paths start at ``u_update_engine.stash_table_select`` and end
+in the engine's ``plan_data`` and ``victim_data``. The engine's registers
+hang on two taps: the launching flop on the column's tap, whose clock
+arrives at 831.6 ps, and the capturing flops on ``north_west_1`` in the
+north band, which arrive 101.8 ps earlier with the derate. Both taps reach
+the partitions' latency through delay chains of their own (27 stages under
+``north_west_1``), so nothing of it is shared.
+
+Hold buffers on setup paths
+---------------------------
+
+The clock stage's worst path, from ``rx_upd_rsp_valid[1]`` into
+``way0_data[31]``, ran through four hold buffers, 347 ps of its 765 ps data
+path. Their worst hold paths had 214 to 334 ps of slack at FF (233.5 ps on
+the path into ``way0_data[31]``), so no hold path needed them any more. The
+clock stage's first hold repair found 6,039 endpoints at up to -104.4 ps
+and put them in, and its later setup repair did not take them off: the
+resizer declines them (``RSZ-0097``, "cannot be removed because it is not a
+buffer, functions as a feedthrough port buffer, or is constrained").
+
+A scratch session on the clock stage's database took off every hold buffer
+on a failing setup path whose worst hold path had more slack than the
+buffer's delay and 20 ps, by moving its loads to its input net:
+
+.. list-table:: T23's clock-stage database, hold buffers taken off (scratch)
+   :header-rows: 1
+
+   * - figure
+     - as built
+     - after
+   * - hold buffers on failing setup paths, taken off
+     - 31, 0
+     - 31, 20
+   * - worst setup at SS, TNS (ps)
+     - -34.4, -307.1
+     - -2.9, -2.9
+   * - worst hold at FF, SS (ps)
+     - +6.1, +11.8 (stage report)
+     - +6.15, +11.79 (clk group)
+
+In the same session OpenSTA's worst hold slack over every check read
+-8.9 ps before and -27.7 ps after. Neither figure appears in the reports of
+the ``clk`` and ``apb_pclk`` groups, and its check was not traced. The
+``eco_repair`` stage repairs hold after the setup repair in any case.
+
+The ``eco_repair`` stage now does this ahead of its setup repair (commit
+40a7187, ``flow/common/hold_buffers.tcl``). It is not in the clock stage
+yet, since a change there would rebuild T23 from its clock tree.
