@@ -4,6 +4,7 @@ source flow/bhangra_vnm/setup.tcl
 source flow/common/corners.tcl
 source flow/common/backend_report.tcl
 source flow/bhangra_vnm/restitch.tcl
+source flow/common/hold_buffers.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view. load_corners leaves the
@@ -62,11 +63,13 @@ proc port_registers {} {
 # in front of them) and every other sink
 set partition_pins {}
 set partition_rows {}
+set partition_edges {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend partition_pins [$inst findITerm clk]
         set box [$inst getBBox]
         set partition_rows [list [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+        lappend partition_edges [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]
     }
 }
 set port_cells [port_registers]
@@ -154,12 +157,30 @@ proc center_tap {name} {
 # gates get a second buffer, because the tree builder does not balance a
 # gate's branch against the flops beside it on a listed net, and the gated
 # flops came 100 ps after the others at FF.
+# Hang every sink inside the center column on a column tap, so that the
+# column's registers share the center buffer's delay. On the trunk's taps
+# at 88 um, the update engine's registers at the column's edges hung on
+# north_west_1 with 27 delay stages of their own, and a path between the
+# two taps missed by 97.4 ps after global routing (run T23).
+set column_left $core_left
+set column_right $core_right
+foreach edge $partition_edges {
+    if {$edge <= $middle_x} {
+        set column_left [expr {max($column_left, $edge)}]
+    } else {
+        set column_right [expr {min($column_right, $edge)}]
+    }
+}
 set sink_buffers {}
 foreach iterm $other_pins {
     lassign [pin_center $iterm] x y
+    set in_column [expr {$x > $column_left && $x < $column_right}]
     set best ""
     set best_distance 1e9
     dict for {name entry} $taps {
+        if {$in_column && ![center_tap $name]} {
+            continue
+        }
         set distance [expr {abs($x - [lindex $entry 0]) + abs($y - [lindex $entry 1])}]
         if {$distance < $best_distance} {
             set best $name
@@ -616,6 +637,14 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 detailed_placement -max_displacement {200 70}
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 10 {*}$setup_bound
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
+
+# Take off the hold buffers that setup paths carry and no hold path needs
+# any more, then repair setup and hold once more
+lassign [remove_spare_hold_buffers 20.0] found removed
+puts "flow: $removed of $found hold buffers on failing setup paths taken off"
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 {*}$setup_bound
 repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 
