@@ -96,6 +96,14 @@ from = ["u_control.response_rdata", "u_control.response_error"]
 to = ["apb_prdata", "apb_pslverr"]
 reason = "the core holds the response from before the acknowledge rises until the request falls, and the APB side loads it on the synchronized acknowledge"
 
+# the core scan inputs where each chain enters its partition, in the
+# functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "the tester holds scan_in[0] to scan_in[15] still in the functional mode, and with scan_en at 0 a partition reads no scan input (its equiv check proves the routed partition equal, with scan_en at 0, to its synthesized netlist, which reads none); the functional SDC leaves these wires untimed for setup for that reason"
+
 [files]
 synth = "build/flow/bhangra_vnm/synth.v"
 odb = "build/flow/bhangra_vnm/final.odb"
