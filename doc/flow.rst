@@ -235,8 +235,13 @@ Each bound is set with ``set_max_delay -ignore_clock_latency`` and the hold
 check is removed with ``set_false_path -hold`` on the same paths. Each top
 chain enters its partition straight from its port, up to 1,100 um away, so
 that the partition's scan input is the port's in the netlist as in the RTL,
-and ``shift`` times those wires at 100 MHz. There is no clock group and no
-other false path. Both resets get an input delay of 0 at
+and ``shift`` times those wires at 100 MHz. The exception names the
+partition pins with ``-to``, which ends the path there in the top's own
+timing but not in the flat run, where it goes on to the partition's first
+scan flop and missed by 631 ps on T23's route. Named with ``-through``, the
+same pins held in both runs in a scratch check, and the SDC takes that form
+at the next build from placement. There is no clock group and no other
+false path. Both resets get an input delay of 0 at
 their own clock, because OpenSTA leaves a path from a port without an arrival
 unconstrained, bound or not.
 
@@ -362,7 +367,13 @@ of the center column and the port subtree hang on one buffer in the column
 instead of on the trunk, so that the delay which brings them level with the
 partitions is put ahead of that buffer once and shared: with a delay chain
 for each tap, the 5% derate on some 470 ps of unshared chain made most of
-the column's hold misses (run T16). The tree
+the column's hold misses (run T16). Every sink inside the column hangs on
+a column tap even where a band tap is nearer, so that the column's
+registers share that delay: on the 88 um taps the update engine's registers
+at the column's west edge hung on the band tap ``north_west_1`` with 27
+delay stages of their own, and its worst paths after global routing ran
+between the two taps (-97.4 ps at SS, run T23; +0.7 ps after the clock tree
+of run T25 with the column rule). The tree
 builder then builds only the local trees (``clock_tree_synthesis
 -clk_nets``), without wider wiring. The partition views come from the routed
 partition, one corner a session (``make views``).
@@ -396,7 +407,10 @@ responses with 9,878 buffers and left setup at -520 ps (run T11). Held back,
 it put about as many (9,895) elsewhere and left -117 ps (run T12). Slew,
 setup and hold are then repaired once more, because hold repair puts its
 buffer beside the driver, so that an HB cell can end up driving a whole long
-net.
+net. Last, the hold buffers left on failing setup paths whose worst hold path
+has more slack than their delay and 20 ps are taken off
+(``flow/common/hold_buffers.tcl``), and setup and hold are repaired once
+more.
 
 The global-route stage routes the top with the same layer adjustments as
 the partition and with layers assigned by resistance
@@ -442,18 +456,21 @@ Not yet done
 
 The shift constraints are not checked in the flow: with ``scan_en`` at 1 the
 clock gates pass no rising edge in OpenSTA, so the registers behind them read
-as unclocked there. The top is routed in detail and streamed to GDS (run
-T16). Extracted, it missed setup by 271 ps at SS before the ``eco`` stage,
-against 126 ps on its global routes and 46 ps after its clock tree. The
-repairs of the global-route stage run on placement parasitics and cost 63 ps
-of setup on the routes, and a path between a band and the column shares only
-the root of the tree, so the derate falls on some 1,400 ps of clock path.
-Sharing the band taps' delay with the column ahead of the trunks, with a
-trunk of their own for the partitions, is the next change to the tree.
+as unclocked there. The top is routed in detail (runs T16 and T23). Extracted,
+T23's route missed setup by 301 ps at SS before the ``eco`` stages, against
+97 ps on its global routes and 34 ps after its clock tree, mostly on hold
+buffers that drive long wires in the update-response merge. A path between
+a band and the column shares only the root of the tree, so the derate falls
+on some 1,400 ps of clock path.
+Sharing a delay ahead of every top register, with a trunk of its own for
+the partitions, was tried in run T24 with a binary tree over each band. The
+tree took as long as the trunk to reach the far taps, so no delay could go
+ahead of it, and the 701 stages that balance the clock gates' registers stay
+below the gates on both ends of a path. It was not kept.
 
 The first whole sign-off run of the top (run T19) also showed that the top's
 chains rewired the partitions' ``scan_in`` pins, which the equivalence checks
 compare with the RTL. The clock stage now stitches each partition's segment
 first, straight from its port, which keeps those pins as the RTL wires them.
-Run T22 is the first top built that way, and it has not been routed in detail
-yet.
+On T23's detailed route the whole sign-off run passes ``equiv`` and
+``rtl`` that way.

@@ -49,6 +49,11 @@ the same database in the checkout passed::
 
     SIGNOFF PASS vnm_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
+A third whole run on the same layout, with ``signoff`` 1.6d from the
+checkout of commit 285ecb2 on six cores, passed in about 11 minutes with the
+same line and the same recorded figures (setup +9.0 ps, hold +1.7 ps,
+42.0 mW).
+
 The new route moved the partition's timing views by at most 1.85 ps at SS
 and 0.97 ps at FF against P8's. The top's run T11 was placed on P8's views
 and its clock tree built on P9's.

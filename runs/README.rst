@@ -358,14 +358,17 @@ while it ran.
      - dabaa2b, scripts to d2d56aa
    * - `T23 <T23-request-repeaters-apart.rst>`_
      - bhangra_vnm
-     - groute
-     - -34.4 after the tree; -97.4 on the global routes
-     - -0.31 ns; -7.23 ns
-     - +11.8 (SS), +6.1 (FF); -1.1 (SS), +1.8 (FF)
+     - droute, whole sign-off run on a scratch final of the detailed route;
+       eco_repair (eco stopped)
+     - -34.4 after the tree; -97.4 on the global routes; -300.8 routed
+       (sign-off); -53.1 after eco_repair (estimate)
+     - -0.31 ns; -7.23 ns; -95.95 ns (sign-off)
+     - +11.8 (SS), +6.1 (FF) after the tree; -6.0 (FF) routed (sign-off)
      - 0
-     - not routed
-     - 73,991 cells, 12,189.3 um2, 69.00% after the tree; 78,497, 12,570.3 um2, 69.18%
-     - 519154b
+     - 0 (router, 14 passes); drc passed on 460 windows
+     - 73,991 cells, 69.00% after the tree; 78,497, 69.18% on the global
+       routes; 71,733 cells routed (layout check)
+     - 519154b, scripts to 40a7187
    * - `T24 <T24-register-tree-probe.rst>`_
      - bhangra_vnm
      - probe: a register tree on its own root, on T23's placement; stopped
@@ -377,3 +380,14 @@ while it ran.
      - not routed
      - not read
      - 519154b with a scratch clock stage
+   * - `T25 <T25-column-taps.rst>`_
+     - bhangra_vnm
+     - groute
+     - +0.7 after the tree; -124.2 on the global routes
+     - 0; -16.99 ns
+     - +10.2 (SS), +5.2 (FF); +2.0 (SS), +6.8 (FF)
+     - 0
+     - not routed
+     - 74,022 cells, 12,191.5 um2, 69.00% after the tree; 78,198, 12,546.5
+       um2, 69.17%
+     - 519154b, scripts of 03e0ea2

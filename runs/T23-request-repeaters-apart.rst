@@ -131,3 +131,162 @@ the ``clk`` and ``apb_pclk`` groups, and its check was not traced. The
 The ``eco_repair`` stage now does this ahead of its setup repair (commit
 40a7187, ``flow/common/hold_buffers.tcl``). It is not in the clock stage
 yet, since a change there would rebuild T23 from its clock tree.
+
+Detailed route
+--------------
+
+Detailed routing ran through make on eight threads in 84 minutes and ended
+with no violation after 14 passes (T16: 35 passes in 98 minutes)::
+
+    [INFO DRT-0199]   Number of violations = 44150.
+    [INFO DRT-0199]   Number of violations = 1472.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1776329 um.
+    Total number of vias = 1166412.
+
+A scratch copy of the final stage that reads ``droute`` in place of ``eco``
+wrote the final database, netlist and SPEF of the detailed route, without
+the routed repair, and the GDS was streamed from it with the Makefile's
+KLayout command. This database is what the sign-off run and the project's
+own checks below read. Its extracted timing at SS is far from the global
+route's estimate, as T16's was::
+
+    flow: wns max -300.83
+    flow: tns max -95949.10
+    flow: worst slack min 0.23
+    flow: max slew violations 2493
+    flow: max capacitance violations 14
+
+The paths behind it are again the update responses into the engine's
+merge, through hold buffers that now drive long wires. On the second worst
+a ``BUFx2`` hold buffer drives 60.8 fF, and the slew reaches 534.9 ps at
+the next repeater::
+
+    rx_upd_rsp_data[36]$_DFF_P_/CLK            830.3
+    hold11269/Y (BUFx2_ASAP7_75t_L)   60.8 fF  406.7 ps slew
+    wire7575/A (BUFx16f_ASAP7_75t_L)           534.9 ps slew
+    u_control.u_update_engine.way0_data[36]    -275.2 ps slack
+
+.. figure:: T23-final.png
+   :width: 100%
+
+   T23's detailed route, drawn by ``flow/common/image.tcl`` from the scratch
+   final database and scaled down.
+
+Routed repair
+-------------
+
+``eco_repair`` (commit 40a7187) ran through make on four threads in 40
+minutes. It took off 353 of the 490 hold buffers on failing setup paths
+before its setup repair, and estimated -53.1 ps at SS where T20's repair of
+T16 estimated -127.2 ps::
+
+    flow: eco_routed slow: worst setup -300.8 ps, worst hold 0.2 ps
+    flow: eco_routed fast: worst setup 158.1 ps, worst hold -6.0 ps
+    flow: 353 of 490 hold buffers on failing setup paths taken off
+    flow: eco_repaired slow: worst setup -53.1 ps, worst hold 8.3 ps
+    flow: eco_repaired fast: worst setup 191.5 ps, worst hold 8.0 ps
+    flow: 1483 cells changed, 3053 nets to route again
+
+The figures after repair are estimates, since the new and merged nets have
+no extracted parasitics. The ``eco`` stage, which routes the repaired top
+again, was stopped as it started, to give its cores to T25's global route.
+T23's repaired database is kept in the build cache, and nothing after
+``eco_repair`` has run on it.
+
+Project checks on the detailed route
+------------------------------------
+
+.. list-table:: The project's own checks on T23's detailed route (scratch final)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout (``make check-layout-top``)
+     - pass: SLVT 12.50% (8,968 of 71,733 cells), channels 4.16 to 4.21 um,
+       column 119.99 um, aspect 6.63 : 1, every pin on its edge, no
+       ``fakeram_256x128`` in the netlist or GDS
+   * - scan shift (``make scan-shift-top``)
+     - pass: 17 chains hold all 44,059 scan flops
+   * - four-state (``make four-state-top``)
+     - pass: 10 control outputs known after reset, 12 lookup checks on the
+       cleared tables
+   * - flat timing, func (``make flat-timing-func``)
+     - fail: setup -631.3 ps at SS from ``scan_in[0]`` to the first flop of
+       ``u_part0``'s chain, -300.8 ps on the update responses; hold -16.4 ps
+       at FF from ``u_part0/rx_upd_rsp_data[52]`` into the RX response
+       crossbar
+   * - flat timing, shift (``make flat-timing-shift``)
+     - fail: hold -34.7 ps at FF from ``rst_n`` into the core reset
+       synchronizer (the three hold buffers that ``eco_repair`` adds are not
+       in this database), and the same -16.4 ps at a partition pin; setup
+       passes (+674.2 ps)
+
+The functional mode's exception on the partition-first scan inputs names
+the partitions' ``scan_in`` pins with ``-to``. The hierarchical top ends
+the path there, but the flat netlist runs it on to the first flop's scan
+input, so the flat run times it at 909 ps and misses by 631.3 ps. The
+exception needs a form that holds in both netlists (``-through`` the same
+pins). It was not changed here, because a new functional SDC makes every
+top stage from placement on run again.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/bhangra_vnm.toml -j 6`` read the scratch final database
+and GDS of the detailed route, with the configuration of commit 22ef6d8 and
+``signoff`` 1.6d. It ran in 119 minutes beside other runs and ended::
+
+    SIGNOFF FAIL bhangra_vnm (not signed off): 22 passed; failed: equiv, rtl,
+    crossings, clocks, record; open: ir, slack, electrical; not applicable:
+    frozen, antenna, rebuilt, faults
+
+``equiv``, ``rtl`` and ``clocks`` failed only because their pending rows
+found nothing to hold open::
+
+    fail pending/*: nothing fails under the pending row bhangra_vnm:equiv: remove the row
+    note: not a full proof: 1 of 42361 compare points rest on 20000 random cycles (tx1_hashed_bucket0[6])
+
+So the chains that enter each partition straight from its port (commit
+1bf6707) keep the partitions' scan inputs as the RTL wires them, and the
+APB synchronizer's own leaf buffer brings its clock slew under the limit.
+The rows are gone from ``signoff/pending``. ``rtl`` rests one compare point
+on random simulation, as its note says.
+
+``crossings`` found the 16 partition-first scan wires as asynchronous
+inputs, because the functional SDC leaves them untimed for setup::
+
+    fail unlisted/func: 16 crossings with no [[crossing]] entry: scan_in[15] (asynchronous) to u_part7.scan_in[1] (clk)
+
+They are listed as static with the SDC's reason (commit 422ce9a), and
+``crossings`` alone then passed (8 of 8). ``record`` has no row of the
+top's figures, since no whole run has yet been recorded on the flow's own
+final database. drc ran on 460 of the 2,299 windows and passed, and lvs,
+routing, grid, power, gatesim, bench, coverage and mutants passed.
+
+.. list-table:: Open checks, T19 (T16's layout) and T23's detailed route
+   :header-rows: 1
+
+   * - check
+     - T19
+     - T23
+   * - slack, setup at SS in func
+     - -270.7 ps
+     - -300.8 ps (1,980 endpoints, TNS -95.95 ns)
+   * - slack, hold at FF in func
+     - -7.8 ps
+     - -6.0 ps, from ``u_part0/rx_upd_rsp_data[52]``
+   * - slack, hold at SS in shift
+     - -87.9 ps
+     - -86.8 ps, ``rst_n`` (the repair's three buffers are not in it)
+   * - electrical, slew at SS
+     - 2,145 pins, worst 962 ps
+     - 2,493 pins, worst 915 ps, and 14 outputs over their capacitance
+   * - ir, VDD and VSS
+     - 70.0%, 4.27%
+     - 2.19%, 2.16%, at the partitions' current entry
+
+The worst drop now sits where each partition's current enters: 1.6 to
+2.19% at the eight partitions' terminals, against 0.8% (VDD) and 0.9% (VSS)
+at most for the top's own cells. The band rail that read 70% in T19 is
+within that.

@@ -1,0 +1,102 @@
+T25: column sinks on the column taps
+====================================
+
+T25 builds the top's clock tree again on T23's placed database (commit
+519154b, the same ``place.odb``) with the clock stage of commit 03e0ea2. Two
+things changed against T23:
+
+- Every clock sink inside the center column hangs on a column tap, so the
+  column's registers share the center buffer's delay. On T23's tree the
+  update engine's registers at the column's west edge hung on the band tap
+  ``north_west_1``, with 27 delay stages of their own, and after global
+  routing the worst ten paths ran between that tap and the column's
+  (-97.4 ps at SS).
+- After its last hold repair the stage takes off spare hold buffers on
+  failing setup paths (``flow/common/hold_buffers.tcl``) and repairs setup
+  and hold once more. On T25 it found no failing setup path by then.
+
+The stage ran on four threads, first in a scratch build folder from a copy
+of the script that was then committed unchanged, in 92 minutes beside other
+runs. Its database was then put in the build folder with its stamp, and
+global routing went on from it.
+
+Clock tree
+----------
+
+::
+
+    flow: 19 delay stages ahead of the center buffer for 8 groups, 352.0 ps short of 694.6 before, 23.2 after
+    flow: 793 delay stages balance 256 gate and tap groups to 736.5 ps at SS
+    flow: 398 delay stages balance the register groups to 694.6 ps at SS, 70 the partitions
+    [INFO RSZ-0046] Found 5423 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5950 hold buffers.
+    flow: 0 of 0 hold buffers on failing setup paths taken off
+    flow: slow: worst setup 0.7 ps, setup TNS 0.0 ps, worst hold 10.2 ps, hold TNS 0.0 ps
+    flow: fast: worst setup 215.8 ps, setup TNS 0.0 ps, worst hold 5.2 ps, hold TNS 0.0 ps
+    flow: max slew violations 90
+    flow: standard cells 74022, 12191.5 um2
+    flow: utilization 69.00%
+
+The worst paths are still the update responses into the engine's merge and
+the RX results into the reorder buffers' clock gates, now all met::
+
+    0.7  rx_upd_rsp_data[19]$_DFF_P_ -> u_control.u_update_engine.way0_data[19]$_DFFE_PP_
+    1.5  rx_result_tag[24]$_DFF_P_   -> u_rx0_rob.gen_entry[7].u_value_gate.u_icg
+    2.0  tx_upd_rsp_valid[0]$_SDFF_PN0_ -> u_control.u_update_engine.way0_data[33]$_DFFE_PP_
+
+.. list-table:: T23 and T25 after the clock tree
+   :header-rows: 1
+
+   * - figure
+     - T23
+     - T25
+   * - worst setup, TNS at SS (ps)
+     - -34.4, -307.1
+     - +0.7, 0
+   * - worst hold at SS and FF (ps)
+     - +11.8, +6.1
+     - +10.2, +5.2
+   * - endpoints and buffers of the first hold repair
+     - 6,039, 6,141
+     - 5,423, 5,950
+   * - slew misses
+     - 111
+     - 90
+   * - port registers: worst off the mean at SS, FF (ps)
+     - 13.0, 6.5
+     - 25.0, 12.7
+   * - cells, utilization
+     - 73,991, 69.00%
+     - 74,022, 69.00%
+
+The port registers spread wider about their mean than on T23's tree (25.0
+ps at SS against 13.0). Their budgets are timed from that mean, and the
+port paths meet timing on this database, but the spread was not traced.
+
+Global route
+------------
+
+Global routing ran through make on eight threads in 45 minutes, beside the
+sign-off run of T23. No layer overflows, but the repair on the global routes
+ended further from met than T23's did::
+
+    Total         11548317       3022689           26.17%             0 /  0 /  0
+    flow: slow: worst setup -124.2 ps, setup TNS -16990.8 ps, worst hold 2.0 ps, hold TNS 0.0 ps
+    flow: fast: worst setup 160.6 ps, setup TNS 0.0 ps, worst hold 6.8 ps, hold TNS 0.0 ps
+    flow: max slew violations 819
+    flow: standard cells 78198, 12546.5 um2
+    flow: utilization 69.17%
+
+The worst ten paths all start at the engine's ``stash_table_select`` and end
+in ``plan_data`` and ``plan_key``, inside the column on one tap (launch
+clock 825.0 ps). The clock no longer costs them much. The select drives
+several hundred loads: its net runs through four repeaters with fanouts of
+34 to 92 and an inverter, 509 ps of the path's 965 ps, before the merge
+logic starts. That is the next thing to take up, in the netlist's
+buffering or by a copy of the register for each group of its loads.
+
+Not done
+--------
+
+The scan shift and four-state runs were not repeated on T25's clock-stage
+netlist.

@@ -9,12 +9,12 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Routed top level, run T16](doc/images/bhangra_vnm_routed.png)
+![Routed top level, run T23](doc/images/bhangra_vnm_routed.png)
 
-The picture shows the routed strip of run T16 (1,205.9 x 182.0 um): eight
-partitions as abstracts, the TX band to the north, the RX band to the south
-and the 120 um center column. It was drawn by `flow/common/image.tcl` and
-scaled down.
+The picture shows the routed strip of run T23 (1,205.9 x 182.0 um) after
+detailed routing: eight partitions as abstracts, the TX band to the north,
+the RX band to the south and the 120 um center column. It was drawn by
+`flow/common/image.tcl` and scaled down.
 
 **The design is not signed off.** The RTL, the testbenches, the constraints
 and the flow exist at full size. The RTL was frozen at commit 5be8f1f and
@@ -22,40 +22,40 @@ has changed twice since, each time for a report line (a second repeater
 stage on the update responses, commit 254f6fb, and one on the update
 requests, commit dabaa2b). The partition `vnm_partition` is routed
 to GDS on its 132.3 x 129.6 um outline and passed a whole `signoff` run
-(SIGNOFF PASS, run P9, scripts of commit 898b4f3; a second whole run on
-the same layout, from the checkout of commit f1c3e95, passed as well). The
-top is routed in detail without a router violation and streamed to GDS (run
-T16), and passes the project's layout check. Extracted, it misses setup by
-271 ps at SS. Its first whole `signoff` run (run T19) failed: 21 checks
-passed, including drc, lvs, routing, grid, power, gatesim, bench, coverage
-and mutants, and slack, electrical, ir, clocks, equiv and rtl stay open.
-A timing repair on the routed top's extracted wires (run T20) estimated
--127.2 ps at SS before routing again. Its detailed route did not finish. Run
-T22 rebuilt the top with the fixes that T19 to T21 called for (the second
-update-request stage, chains that enter each partition from its port, a
-leaf clock buffer at the APB reset synchronizer and a stronger grid) and
-reached global routing at -138.4 ps at SS. It showed that synthesis had
-merged the four first-stage update request register sets into one, which
-drove all 16 partition ports. Run T23 keeps them apart and has reached its
-clock tree at -34.4 ps at SS (T16 -45.6 ps), so T16 stays the routed top of
-record. The open
-items are listed below and in `signoff/pending`.
+(SIGNOFF PASS, run P9, scripts of commit 898b4f3), and passed again on the
+same layout from the checkouts of commits f1c3e95 and 285ecb2.
+
+The top was first routed to GDS in run T16, whose whole `signoff` run (T19)
+failed. Run T23 carries the fixes that T19 to T22 called for (the second
+update-request stage, its first stage kept apart in synthesis, chains that
+enter each partition from its port, a leaf clock buffer at the APB reset
+synchronizer and a stronger grid). It was routed in detail without a router
+violation, and a whole `signoff` run on that route, before its routed
+repair, passed 22 checks, among them drc, lvs, routing, grid, power, bench,
+coverage and mutants. `equiv`, `rtl` and `clocks` pass there and have left
+`signoff/pending`, and `crossings` passes with the scan wires listed. `slack`
+(-300.8 ps at SS), `electrical` and `ir` (2.19% against 1.5%) stay open, and
+`record` has no row yet. The routed repair now takes spare hold buffers off
+the worst paths and estimated -53.1 ps on T23, whose route after the repair
+has not run. Run T25 hangs the center column's clock sinks on the column's
+taps and meets setup after its clock tree (+0.7 ps at SS). The open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top after its clock tree -45.6 ps setup (TNS -0.11 ns), +10.1 ps hold at SS and +6.0 ps at FF; top on its global routes -126.2 ps setup (TNS -7.6 ns), +0.8 ps hold at SS and +3.2 ps at FF; top routed and extracted -270.7 ps setup (TNS -109 ns), +4.9 ps hold at SS (flow's report, not sign-off) | P9, 898b4f3; T16, 35f0a8d |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top routed -300.8 ps setup at SS (TNS -95.95 ns) and -6.0 ps hold at FF (sign-off, detailed route before the routed repair); top after its clock tree +0.7 ps setup, +10.2 ps hold at SS and +5.2 ps at FF, and -124.2 ps setup on its global routes (flow's report) | P9, 898b4f3; T23, 519154b with scripts to 40a7187; T25, 03e0ea2 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
-| channels between partitions | <= 12 um | 4.16 to 4.21 um (routed top, layout check) | T16, 35f0a8d |
-| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, routed top) | T16, 35f0a8d |
-| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation | P9, 898b4f3; T16, 35f0a8d |
-| SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.33% (routed) | P9; T16 |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 70.0% worst on VDD on one M1 rail beside the partitions, 1.47% mean, 4.27% worst on VSS (sign-off, fails) | P9, 898b4f3; T19 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through both partition chains passes on the routed netlist | P9; T11 |
-| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T16 |
+| channels between partitions | <= 12 um | 4.16 to 4.21 um (routed top, layout check) | T23 |
+| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, routed top) | T23 |
+| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T23 |
+| SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.50% (routed) | P9; T23 |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 2.19% on VDD and 2.16% on VSS where the partitions' current enters, 0.8% and 0.9% at most for the top's own cells (sign-off, fails) | P9, 898b4f3; T23 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (44,059 flops) passes on the routed netlist | P9; T23 |
+| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T23 |
 | cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 48,612 at synthesis | first synthesis at depth 12; top at 519154b |
 
 The planned sizes came from an estimate. At the first synthesis a partition
@@ -99,23 +99,24 @@ run repeats exactly.
 
 ## Open items
 
-- The routed top misses setup at SS. After run T20's repair the worst
-  paths ran to the far partitions' update request pins
-  (`u_part7/rx_upd_req_data`, -127.2 ps), which now pass a second register
-  (commit dabaa2b, run T22), and whose first-stage registers synthesis now
-  keeps apart (commit 519154b, run T23). The update responses into the
-  engine's merge remain the worst after T23's clock tree (-34.4 ps at SS). Paths between the bands and the
-  column share only the root of the clock tree, so the 5% derate falls on
-  some 1,400 ps of clock path.
-- The whole sign-off run of the top also failed `equiv` and `rtl` on the
-  16 partition scan inputs that the top's chains rewired, `ir` (the top grid
-  missed its 1.5% share, worst on the last M1 rail beside the partitions)
-  and `clocks` (76.3 ps of clock slew at TT on the APB reset synchronizer,
-  against 60 ps). `runs/T19-first-whole-signoff.rst` gives the lines. The
-  fixes are in the flow (commits 1bf6707 and 986f8f0) and in runs T22 and
-  T23, neither of them routed in detail, so none of the four has been
-  measured again.
-- `make signoff` has not yet run to its end in one piece. Its steps ran one
-  by one on T16's layout.
+- The routed top misses setup at SS. On T23's detailed route the sign-off
+  run reads -300.8 ps on the update responses into the engine's merge,
+  where hold buffers from the clock stage drive long wires. The routed
+  repair now takes spare hold buffers off such paths (commit 40a7187) and
+  estimated -53.1 ps on T23, but T23 has not been routed again after it.
+  Run T25 meets setup after its clock tree and reads -124.2 ps on its
+  global routes, where the fanout of the engine's `stash_table_select`
+  leads.
+- The sign-off run of T23's route also leaves open `ir` (2.19% where each
+  partition's current enters, against the top's 1.5%) and `electrical`
+  (2,493 pins over the slew limit at SS), and hold at `rst_n` in shift
+  (-86.8 ps at SS), for which the routed repair adds three hold buffers.
+  `equiv`, `rtl`, `clocks` and `crossings` pass there.
+- The flat timing of the routed hierarchy fails in func on the 16 scan
+  wires that the functional SDC's exception names only as the partition
+  pin (`-to`); `-through` the same pins was seen to hold in both the flat
+  and the hierarchical run, and goes in with the next build from placement.
+- `make signoff` has not yet run to its end in one piece, and no whole
+  sign-off run of the top has been recorded in `runs/signoff.csv`.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
