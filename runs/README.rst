@@ -382,12 +382,13 @@ while it ran.
      - 519154b with a scratch clock stage
    * - `T25 <T25-column-taps.rst>`_
      - bhangra_vnm
-     - groute
-     - +0.7 after the tree; -124.2 on the global routes
-     - 0; -16.99 ns
-     - +10.2 (SS), +5.2 (FF); +2.0 (SS), +6.8 (FF)
+     - droute (and a scratch final's extraction)
+     - +0.7 after the tree; -124.2 on the global routes; -243.7 routed
+       (flow's report)
+     - 0; -16.99 ns; -109.27 ns
+     - +10.2 (SS), +5.2 (FF); +2.0 (SS), +6.8 (FF); +10.3 (SS) routed
      - 0
-     - not routed
+     - 0 (router, 22 passes)
      - 74,022 cells, 12,191.5 um2, 69.00% after the tree; 78,198, 12,546.5
        um2, 69.17%
      - 519154b, scripts of 03e0ea2

@@ -99,3 +99,29 @@ On a netlist written from the global-route database, the scan shift
 simulation passes through all 17 chains (44,059 flops), and the four-state
 run after reset passes (10 control outputs known, 12 lookup checks on the
 cleared tables).
+
+Detailed route
+--------------
+
+Detailed routing ran through make on eight threads in 82 minutes and ended
+with no violation after 22 passes::
+
+    [INFO DRT-0199]   Number of violations = 44227.
+    [INFO DRT-0199]   Number of violations = 12117.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1771667 um.
+    Total number of vias = 1161859.
+
+The same scratch copy of the final stage as in T23 (reading ``droute``)
+extracted the route and timed it at SS::
+
+    flow: wns max -243.71
+    flow: tns max -109274.22
+    flow: worst slack min 10.28
+    flow: max slew violations 2556
+
+That is 57.1 ps better than T23's detailed route at the worst endpoint and
+13.3 ns worse in total. No GDS, sign-off run or project check was made on
+it, and its scratch files are kept outside the flow's build folder. The
+route is the start of T25's ``eco_repair``, which has not run.
+

@@ -38,8 +38,10 @@ coverage and mutants. `equiv`, `rtl` and `clocks` pass there and have left
 `record` has no row yet. The routed repair now takes spare hold buffers off
 the worst paths and estimated -53.1 ps on T23, whose route after the repair
 has not run. Run T25 hangs the center column's clock sinks on the column's
-taps and meets setup after its clock tree (+0.7 ps at SS). The open items
-are listed below and in `signoff/pending`.
+taps, meets setup after its clock tree (+0.7 ps at SS) and is routed in
+detail without a router violation. Extracted before its routed repair it
+reads -243.7 ps at SS (T23 -300.8 ps), and its repair has not run. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -104,9 +106,10 @@ run repeats exactly.
   where hold buffers from the clock stage drive long wires. The routed
   repair now takes spare hold buffers off such paths (commit 40a7187) and
   estimated -53.1 ps on T23, but T23 has not been routed again after it.
-  Run T25 meets setup after its clock tree and reads -124.2 ps on its
+  Run T25 meets setup after its clock tree, reads -124.2 ps on its
   global routes, where the fanout of the engine's `stash_table_select`
-  leads.
+  leads, and -243.7 ps extracted from its detailed route before the routed
+  repair, which is the next stage to run on it.
 - The sign-off run of T23's route also leaves open `ir` (2.19% where each
   partition's current enters, against the top's 1.5%) and `electrical`
   (2,493 pins over the slew limit at SS), and hold at `rst_n` in shift
