@@ -15,7 +15,10 @@ read_stage droute
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Extract the routed wires and time every scene on them
+# Extract the routed wires and time every scene on them. Nets that the
+# repair makes or changes are then timed by wire load models (EST-0027), so
+# its figures are estimates. Estimating from placement ahead of the SPEF
+# stops the repair with EST-0104.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/eco_routed.spef
@@ -36,7 +39,6 @@ foreach inst [$block getInsts] {
 # the earlier stages
 remove_fillers
 unset_case_analysis [get_ports scan_en]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
 global_route -start_incremental
 
 # Take off the hold buffers that the setup paths carry and no hold path
@@ -44,13 +46,42 @@ global_route -start_incremental
 # path (-34.4 ps at SS) ran through four of them in the update-response
 # merge, whose worst hold path had 233 ps of slack at FF, and taking off the
 # 20 such buffers left -2.9 ps.
+proc hold_cell_loads {block} {
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[string match HB* [[$inst getMaster] getName]]} {
+            dict set loads [$inst getName] [llength [[[$inst findITerm Y] getNet] getITerms]]
+        }
+    }
+    return $loads
+}
+set hold_loads [hold_cell_loads $block]
 lassign [remove_spare_hold_buffers 20.0] found removed
 puts "flow: $removed of $found hold buffers on failing setup paths taken off"
+
+# Give each hold cell that took over a removed buffer's loads a buffer's
+# drive. On T25's route an HB2xp67 was left with 11 loads and 1.2 ns of
+# slew, which the repair did not see, since the moved loads had no wire.
+set swapped 0
+dict for {name count} [hold_cell_loads $block] {
+    if {$count > [dict get $hold_loads $name]} {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+        incr swapped
+    }
+}
+puts "flow: $swapped hold cells with moved loads given a buffer's drive"
 repair_design
 puts "flow: design repaired [clock format [clock seconds] -format %T]"
 repair_timing -setup -setup_margin 10
 puts "flow: setup repaired [clock format [clock seconds] -format %T]"
+
+# Free the hold cells for the hold repair alone. With them free in the slew
+# repair on T25's route, an HB1xp67 became a wire repeater and drove 85 fF
+# with 1.6 ns of slew, since the new net had no extracted wire to show it.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use $hold_cells
 puts "flow: hold repaired [clock format [clock seconds] -format %T]"
 report_corners eco_repaired $summary
 close $summary
