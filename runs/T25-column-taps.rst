@@ -125,3 +125,81 @@ That is 57.1 ps better than T23's detailed route at the worst endpoint and
 it, and its scratch files are kept outside the flow's build folder. The
 route is the start of T25's ``eco_repair``, which has not run.
 
+
+Routed repair, final stage and sign-off
+---------------------------------------
+
+The routed repair (``eco_repair``, scripts of commit dd0967c) then ran on
+T25's detailed route through make, on four threads in 34 minutes. It took
+395 of 498 hold buffers off failing setup paths, repaired 805 slew misses
+and 2,008 failing endpoints, and estimated -51.2 ps at SS::
+
+    flow: eco_routed slow: worst setup -243.7 ps, worst hold 10.3 ps
+    flow: 395 of 498 hold buffers on failing setup paths taken off
+    flow: eco_repaired slow: worst setup -51.2 ps, worst hold 10.3 ps
+    flow: eco_repaired fast: worst setup 184.6 ps, worst hold 8.4 ps
+    flow: 1627 cells changed, 3341 nets to route again
+
+The ``eco`` stage took the wires off all 69,699 signal nets and routed the
+top again on eight threads in 64 minutes, with no violation after 17
+passes. The final stage, its GDS and picture followed. The final stage's
+extraction read far worse than the repair's estimate::
+
+    flow: wns max -1011.47
+    flow: tns max -274724.03
+    flow: max slew violations 1041
+    flow: max capacitance violations 116
+
+A whole ``signoff run`` of that final database (configuration of commit
+dd0967c, six jobs, 95 minutes) ended SIGNOFF FAIL with 26 checks passed,
+drc, lvs, routing, grid, power, placement, macros, gatesim, equiv, rtl,
+crossings, clocks and sdc among them. ``record`` wrote the top's first 16
+figures to ``runs/signoff.csv`` and failed only on its pending row, which
+is removed. Open are ``slack``, ``electrical`` and ``ir``::
+
+    setup/func/SS  -1.0115 ns, rx_upd_rsp_valid[1]$_SDFF_PN0_/QN to u_control.u_update_engine.way0_data[38]$_DFFE_PP_/D; 1857 of 29010 endpoints miss, by 274.7 ns in all
+    hold/func/FF   -0.003302 ns, tx_upd_rsp_data[244]$_DFF_P_/QN to u_tx_request_xbar.gen_side[1].update_bucket_pair[3]$_DFF_P_/SI
+    slew/func/SS   1041 pins over; worst _56737_/B 1.767 ns (at most 0.32), wire22836/Y 1.644 ns (at most 0.32)
+    drop/VDD       2.1861 % (at most 1.5), 15.3 mV at u_part6 (1002.06, 90.267)
+
+The worst path shows two faults of the repair, both on the update
+responses into the engine's merge::
+
+    hold23187/Y (HB2xp67_ASAP7_75t_L)    9 loads  22.4 fF   424.5 ps slew
+    wire22836/Y (HB1xp67_ASAP7_75t_L)    1 load   85.2 fF  1643.5 ps slew  573.3 ps
+    -1011.5 slack (VIOLATED)
+
+- The repair freed the hold cells before its slew repair, which then used
+  an HB1xp67 as a wire repeater (``wire22836``).
+- ``hold16367`` (HB2xp67) drove 2 loads on the detailed route and 11 after
+  the repair: the hold buffer behind it was taken off, and its loads moved
+  onto the weak cell.
+
+Neither showed in the repair's estimate, because a net that the repair
+makes or changes has no extracted wire and is timed by wire load models
+(``EST-0027``). Commit 70ccdb7 frees the hold cells for the hold repair
+alone, and gives each hold cell that takes over moved loads the drive of a
+BUFx4f. Estimating wires from placement ahead of the extracted SPEF, so
+that changed nets get a wire, stopped the repair with ``EST-0104``.
+
+The repair was run again on the same detailed route with commit 70ccdb7.
+
+The project's own checks on the same final database: the layout check
+passes every item (SLVT 12.67% of 72,007 cells, channels of 4.16 to 4.21
+um, an aspect of 6.63 : 1, every pin on its edge, no ``fakeram_256x128``
+in the netlist or the GDS). The scan shift passes through all 17 chains
+(44,059 flops), and the four-state run passes (10 control outputs known, 12
+lookup checks). Flat timing fails in func on setup at SS (-1011.5 ps, as
+above, and -741.2 ps on the scan wire into ``u_part0``, which the SDC's
+``-to`` exception leaves timed in the flat netlist) and on hold at FF
+(-6.7 ps from ``u_part7/rx_upd_rsp_data[23]`` into the RX response
+crossbar). In shift it passes setup (+661.6 ps) and fails the same hold
+path. The hold at ``rst_n`` that T23 missed passes with the repair's three
+hold buffers.
+
+.. image:: T25-final.png
+   :alt: T25's final database, the whole strip
+
+The picture shows T25's final database before the second repair: the
+partitions as abstracts between the TX band to the north and the RX band to
+the south, with the center column in the middle.
