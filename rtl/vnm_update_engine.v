@@ -139,6 +139,7 @@ module vnm_update_engine (
     reg         command_waiting;
     reg         table_select;
     reg         stash_table_select;
+    reg         free_table_select;
     reg         data_table_select;
     reg  [2:0]  operation;
     reg  [31:0] key;
@@ -321,7 +322,7 @@ module vnm_update_engine (
         end
     endgenerate
 
-    assign stash_valid = stash_table_select ? rx_stash_valid : tx_stash_valid;
+    assign stash_valid = free_table_select ? rx_stash_valid : tx_stash_valid;
 
     always @(posedge clk) begin
         stash_match <= stash_match_now;
@@ -462,8 +463,11 @@ module vnm_update_engine (
     wire [9:0]  other_index = plan_way ? way0_index : way1_index;
 
     // Select the table of the next command or retry. The select drives the
-    // engine's control, its stash multiplexers and its data multiplexers, so
-    // it is held in three equal registers that synthesis keeps apart.
+    // engine's control, its stash multiplexers, the stash free-entry check
+    // and its data multiplexers, so it is held in four equal registers that
+    // synthesis keeps apart. The free-entry check has its own copy because it
+    // enables the plan registers, and behind the multiplexers' fanout it
+    // missed setup at global route.
     wire select_command = (state == STATE_IDLE) && command_waiting;
     wire select_retry = (state == STATE_IDLE) && !command_waiting &&
                         ((retry_tx != 8'd0) || (retry_rx != 8'd0)) && retry_resident;
@@ -472,14 +476,17 @@ module vnm_update_engine (
         if (!rst_n) begin
             table_select <= 1'b0;
             stash_table_select <= 1'b0;
+            free_table_select <= 1'b0;
             data_table_select <= 1'b0;
         end else if (select_command) begin
             table_select <= command_table;
             stash_table_select <= command_table;
+            free_table_select <= command_table;
             data_table_select <= command_table;
         end else if (select_retry) begin
             table_select <= retry_rx_next;
             stash_table_select <= retry_rx_next;
+            free_table_select <= retry_rx_next;
             data_table_select <= retry_rx_next;
         end
     end
