@@ -76,7 +76,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # register: its sign-off proves its routed netlist equal, with scan_en at 0,
 # to its synthesized netlist, which reads no scan input. So setup is not
 # timed on these wires in this mode, and the shift mode times it at 100 MHz.
-set_false_path -setup -from $core_scan_inputs -to [get_pins {u_part*/scan_in*}]
+# The exception names the partition pins with -through, so that it holds in
+# the flat netlist too, where the wires run on into the partition's flops.
+set_false_path -setup -from $core_scan_inputs -through [get_pins {u_part*/scan_in*}]
 
 # Give both resets an arrival at the clock edge, so that their bounds below are timed
 set_input_delay 0 -clock clk [get_ports rst_n]
