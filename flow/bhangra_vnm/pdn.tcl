@@ -16,7 +16,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+
+# Lay M7 every 2.7 um. Each partition's current enters through the M7 straps
+# above its M6 pins, and at 10.8 um the drop there read 2.19% (run T23); on
+# the power grid alone it read 1.62% at 5.4 um and 1.23% at 2.7 um. Signals
+# used 7% of M7 at global route, so the top keeps room on the layer.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 
 # Lay M8 and M9 at their widest and densest, since they carry power alone.
 # At 1.6 um every 21.6 um, the mesh between bumps dropped up to 1.9% in the
