@@ -277,7 +277,7 @@ Power grid
    * - M7
      - vertical
      - 0.544
-     - 10.8
+     - 2.7
      - straps over the whole strip, joined to each partition's M6 pins
    * - M8, M9
      - horizontal, vertical
@@ -291,5 +291,9 @@ kit's via spacing rules there. M8 and M9 carry only power, so their straps
 are as wide as M8 allows (2.0 um) and one rail's straps are 6 um apart. With
 1.6 um straps every 21.6 um, the mesh between the bumps dropped up to 1.9% in
 the bands and 4% at the partitions in run T19, against the top's share of
-1.5%. The core grid stops 2.0 um beside a partition and 0.2 um above and
+1.5%. Each partition's current enters through the M7 straps above its M6
+pins. With one pair of M7 straps every 10.8 um the drop there read 2.19% in
+run T23, and on the power grid alone, with each partition at 42.0 mW, it
+reads 1.62% at 5.4 um, 1.34% at 3.6 um and 1.23% at 2.7 um (VSS 1.27%), so
+M7 is laid every 2.7 um. Signals used 7% of M7 at T25's global route. The core grid stops 2.0 um beside a partition and 0.2 um above and
 below it, so that the M5 straps reach past the last rail of each band.
