@@ -305,7 +305,6 @@ module vnm_update_engine (
     // Look at the stash of the current table
     wire [7:0]  stash_valid;
     wire [7:0]  stash_match_now;
-    wire [55:0] stash_entry [0:7];
     wire [55:0] tx_entry [0:7];
     wire [55:0] rx_entry [0:7];
 
@@ -315,7 +314,6 @@ module vnm_update_engine (
         for (entry = 0; entry < 8; entry = entry + 1) begin : gen_stash
             assign tx_entry[entry] = {tx_stash_key[32*entry +: 32], tx_stash_value[24*entry +: 24]};
             assign rx_entry[entry] = {rx_stash_key[24*entry +: 24], rx_stash_value[32*entry +: 32]};
-            assign stash_entry[entry] = stash_table_select ? rx_entry[entry] : tx_entry[entry];
             assign stash_match_now[entry] = stash_table_select ?
                 rx_stash_valid[entry] & (rx_stash_key[24*entry +: 24] == hash_key[23:0]) :
                 tx_stash_valid[entry] & (tx_stash_key[32*entry +: 32] == hash_key);
@@ -330,7 +328,12 @@ module vnm_update_engine (
 
     wire        stash_has_free = ~&stash_valid;
     wire [2:0]  stash_free_index = lowest_set(~stash_valid);
-    wire [55:0] read_entry = stash_entry[read_index];
+
+    // Read the indexed entry of each stash first, so that the table select
+    // drives one 56-bit multiplexer instead of eight
+    wire [55:0] tx_read_entry = tx_entry[read_index];
+    wire [55:0] rx_read_entry = rx_entry[read_index];
+    wire [55:0] read_entry = stash_table_select ? rx_read_entry : tx_read_entry;
 
     // Choose the next background retry, TX first
     wire        retry_rx_next = ~|retry_tx;
