@@ -139,6 +139,7 @@ module vnm_update_engine (
     reg         command_waiting;
     reg         table_select;
     reg         stash_table_select;
+    reg         free_table_select;
     reg         data_table_select;
     reg  [2:0]  operation;
     reg  [31:0] key;
@@ -304,7 +305,6 @@ module vnm_update_engine (
     // Look at the stash of the current table
     wire [7:0]  stash_valid;
     wire [7:0]  stash_match_now;
-    wire [55:0] stash_entry [0:7];
     wire [55:0] tx_entry [0:7];
     wire [55:0] rx_entry [0:7];
 
@@ -314,14 +314,13 @@ module vnm_update_engine (
         for (entry = 0; entry < 8; entry = entry + 1) begin : gen_stash
             assign tx_entry[entry] = {tx_stash_key[32*entry +: 32], tx_stash_value[24*entry +: 24]};
             assign rx_entry[entry] = {rx_stash_key[24*entry +: 24], rx_stash_value[32*entry +: 32]};
-            assign stash_entry[entry] = stash_table_select ? rx_entry[entry] : tx_entry[entry];
             assign stash_match_now[entry] = stash_table_select ?
                 rx_stash_valid[entry] & (rx_stash_key[24*entry +: 24] == hash_key[23:0]) :
                 tx_stash_valid[entry] & (tx_stash_key[32*entry +: 32] == hash_key);
         end
     endgenerate
 
-    assign stash_valid = stash_table_select ? rx_stash_valid : tx_stash_valid;
+    assign stash_valid = free_table_select ? rx_stash_valid : tx_stash_valid;
 
     always @(posedge clk) begin
         stash_match <= stash_match_now;
@@ -329,7 +328,12 @@ module vnm_update_engine (
 
     wire        stash_has_free = ~&stash_valid;
     wire [2:0]  stash_free_index = lowest_set(~stash_valid);
-    wire [55:0] read_entry = stash_entry[read_index];
+
+    // Read the indexed entry of each stash first, so that the table select
+    // drives one 56-bit multiplexer instead of eight
+    wire [55:0] tx_read_entry = tx_entry[read_index];
+    wire [55:0] rx_read_entry = rx_entry[read_index];
+    wire [55:0] read_entry = stash_table_select ? rx_read_entry : tx_read_entry;
 
     // Choose the next background retry, TX first
     wire        retry_rx_next = ~|retry_tx;
@@ -462,8 +466,11 @@ module vnm_update_engine (
     wire [9:0]  other_index = plan_way ? way0_index : way1_index;
 
     // Select the table of the next command or retry. The select drives the
-    // engine's control, its stash multiplexers and its data multiplexers, so
-    // it is held in three equal registers that synthesis keeps apart.
+    // engine's control, its stash multiplexers, the stash free-entry check
+    // and its data multiplexers, so it is held in four equal registers that
+    // synthesis keeps apart. The free-entry check has its own copy because it
+    // enables the plan registers, and behind the multiplexers' fanout it
+    // missed setup at global route.
     wire select_command = (state == STATE_IDLE) && command_waiting;
     wire select_retry = (state == STATE_IDLE) && !command_waiting &&
                         ((retry_tx != 8'd0) || (retry_rx != 8'd0)) && retry_resident;
@@ -472,14 +479,17 @@ module vnm_update_engine (
         if (!rst_n) begin
             table_select <= 1'b0;
             stash_table_select <= 1'b0;
+            free_table_select <= 1'b0;
             data_table_select <= 1'b0;
         end else if (select_command) begin
             table_select <= command_table;
             stash_table_select <= command_table;
+            free_table_select <= command_table;
             data_table_select <= command_table;
         end else if (select_retry) begin
             table_select <= retry_rx_next;
             stash_table_select <= retry_rx_next;
+            free_table_select <= retry_rx_next;
             data_table_select <= retry_rx_next;
         end
     end
