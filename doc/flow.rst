@@ -431,7 +431,10 @@ slack than the buffer's delay and 20 ps (``flow/common/hold_buffers.tcl``).
 Hold repair at the clock stage leaves such buffers behind on shared nodes of
 the update-response merge, where T23's worst setup path ran through four of
 them with 233 ps of hold slack at FF, and the resizer's own buffer removal
-declines them (RSZ-0097). Cells that the repair left alone
+declines them (RSZ-0097). A hold cell that takes over the loads of a
+removed buffer becomes a ``BUFx4f``, and the hold cells are freed for the
+hold repair alone, because with them free the slew repair made an
+``HB1xp67`` a repeater on an 85 fF wire (run T25). Cells that the repair left alone
 are locked while the new and resized ones are legalized. The stage also puts
 three ``HB4xp67`` ahead of the first stage of the core reset synchronizer,
 because in shift mode ``rst_n`` is timed for hold against that flop's late
@@ -446,7 +449,10 @@ on the partition, a second route after 65 hold buffers took its first pass
 as long as the first route did (probe in run T22). A new
 or split net has no extracted parasitics during the repair, so the repair is
 optimistic there, and the final stage's extraction gives the figures that
-count.
+count. On T25 the gap was large: the repair estimated -51.2 ps at SS, and
+the final stage read -1011.5 ps, and -830.2 ps after the fixes above, with
+the repair's own hold buffers driving long wires on the update responses.
+The routed repair is therefore the open part of the top's flow.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.

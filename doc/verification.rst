@@ -444,8 +444,9 @@ reports the chains open. It serves placed databases, and the scan shift
 simulation is the check of the chains after the tree.
 
 The top's scan shift and four-state runs have read the netlists of the
-clock stages of runs T11 and T13 and the routed netlist of run T16. The
-top's gate-level simulation by the sign-off command has not been run. The lookups of the
+clock stages of runs T11 and T13, the routed netlist of run T16 and the
+final netlist of run T25. The sign-off command's gate-level simulation of
+the top passed in the whole run on T25's final database. The lookups of the
 four-state run read a few buckets of each table, so they show that the read
 path and the words that they read are known after the clear, not that every
 word was cleared. They all miss, so the path of a hit is not read in four

@@ -382,13 +382,27 @@ while it ran.
      - 519154b with a scratch clock stage
    * - `T25 <T25-column-taps.rst>`_
      - bhangra_vnm
-     - droute (and a scratch final's extraction)
+     - final and GDS; whole sign-off run, FAIL (26 passed; slack,
+       electrical, ir open; first top row in ``signoff.csv``); final again
+       after a second routed repair
      - +0.7 after the tree; -124.2 on the global routes; -243.7 routed
-       (flow's report)
-     - 0; -16.99 ns; -109.27 ns
-     - +10.2 (SS), +5.2 (FF); +2.0 (SS), +6.8 (FF); +10.3 (SS) routed
+       before the repair (flow's report); -1011.5 final (sign-off); -830.2
+       after the second repair (flow's report)
+     - 0; -16.99 ns; -109.27 ns; -274.7 ns (sign-off); -257.6 ns
+     - +10.2 (SS), +5.2 (FF); +2.0 (SS), +6.8 (FF); -3.3 (FF) final
+       (sign-off)
      - 0
-     - 0 (router, 22 passes)
-     - 74,022 cells, 12,191.5 um2, 69.00% after the tree; 78,198, 12,546.5
-       um2, 69.17%
-     - 519154b, scripts of 03e0ea2
+     - 0 (router, 22 passes; eco 17 passes); drc passed
+     - 74,022 cells, 69.00% after the tree; 78,198, 69.17% on the global
+       routes; 72,007 cells routed (layout check), 12,410 um2 (sign-off)
+     - 519154b, scripts of 03e0ea2; repair of dd0967c, then 70ccdb7
+   * - `T26 <T26-free-select-and-grid.rst>`_
+     - bhangra_vnm
+     - groute
+     - 0 placed; -54.2 after the tree; -144.8 on the global routes
+     - -0.06 ns; -10.85 ns
+     - +10.2 (SS), +9.8 (FF); -4.3 (SS), -0.8 (FF)
+     - 0
+     - not routed
+     - 73,729 cells, 68.98% after the tree; 77,892, 12,497.1 um2, 69.15%
+     - 6146f5a, 51b4073, 9a08890

@@ -203,3 +203,33 @@ hold buffers.
 The picture shows T25's final database before the second repair: the
 partitions as abstracts between the TX band to the north and the RX band to
 the south, with the center column in the middle.
+
+Second routed repair
+--------------------
+
+With commit 70ccdb7 the repair ran again on the same detailed route. It
+took the same 395 buffers off, gave two hold cells a buffer's drive, then
+found 685 hold endpoints and inserted 15 hold buffers, and estimated the
+same -51.2 ps. The ``eco`` stage routed the top again with no violation (81
+minutes on eight threads, beside other runs), and the final stage read::
+
+    flow: wns max -830.21
+    flow: tns max -257581.55
+    flow: max slew violations 722
+    flow: max capacitance violations 29
+
+The wire repeater and the loaded hold cell are gone, but six of the 15 new
+hold buffers sit on one update response, and one drives a 62.2 fF wire::
+
+    rx_upd_rsp_data[36]$_DFF_P_/QN
+    hold23196/Y (HB2xp67_ASAP7_75t_L)   62.2 fF  1192.3 ps slew  467.9 ps
+    hold23199/Y (HB2xp67_ASAP7_75t_L)   20.5 fF   386.7 ps slew  239.1 ps
+    u_control.u_update_engine.way0_data[36]$_DFFE_PP_/D   -830.2 slack (VIOLATED)
+
+The removal judges each buffer alone against the hold slack of its worst
+path, so it can take several buffers off one path, and the hold repair
+then puts new ones back beside the drivers, where their long wires are
+again unseen. The routed repair is not fit to keep as it stands. A better
+one would judge the buffers of one path together and time the nets that it
+changes on global routes, or leave the removal to the clock stage, where
+placement parasitics show every wire.

@@ -9,65 +9,63 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Routed top level, run T23](doc/images/bhangra_vnm_routed.png)
+![Routed top level, run T25](doc/images/bhangra_vnm_routed.png)
 
-The picture shows the routed strip of run T23 (1,205.9 x 182.0 um) after
-detailed routing: eight partitions as abstracts, the TX band to the north,
-the RX band to the south and the 120 um center column. It was drawn by
-`flow/common/image.tcl` and scaled down.
+The picture shows the final database of run T25 (1,205.9 x 182.0 um):
+eight partitions as abstracts, the TX band to the north, the RX band to the
+south and the 120 um center column. It was drawn by `flow/common/image.tcl`
+and scaled down.
 
 **The design is not signed off.** The RTL, the testbenches, the constraints
 and the flow exist at full size. The RTL was frozen at commit 5be8f1f and
-has changed twice since, each time for a report line (a second repeater
-stage on the update responses, commit 254f6fb, and one on the update
-requests, commit dabaa2b). The partition `vnm_partition` is routed
-to GDS on its 132.3 x 129.6 um outline and passed a whole `signoff` run
-(SIGNOFF PASS, run P9, scripts of commit 898b4f3), and passed again on the
-same layout from the checkouts of commits f1c3e95 and 285ecb2.
+has changed four times since, each time for a report line (a second
+repeater stage on the update responses, commit 254f6fb, one on the update
+requests, commit dabaa2b, a register for the engine's stash free check,
+commit 6146f5a, and the engine's stash read by entry before table, commit
+e9959d3). The partition `vnm_partition` is routed to GDS on its 132.3 x
+129.6 um outline and passed a whole `signoff` run (SIGNOFF PASS, run P9,
+scripts of commit 898b4f3), and passed again on the same layout from the
+checkouts of commits f1c3e95 and 285ecb2.
 
-The top was first routed to GDS in run T16, whose whole `signoff` run (T19)
-failed. Run T23 carries the fixes that T19 to T22 called for (the second
-update-request stage, its first stage kept apart in synthesis, chains that
-enter each partition from its port, a leaf clock buffer at the APB reset
-synchronizer and a stronger grid). It was routed in detail without a router
-violation, and a whole `signoff` run on that route, before its routed
-repair, passed 22 checks, among them drc, lvs, routing, grid, power, bench,
-coverage and mutants. `equiv`, `rtl` and `clocks` pass there and have left
-`signoff/pending`, and `crossings` passes with the scan wires listed. `slack`
-(-300.8 ps at SS), `electrical` and `ir` (2.19% against 1.5%) stay open, and
-`record` has no row yet. The routed repair now takes spare hold buffers off
-the worst paths and estimated -53.1 ps on T23, whose route after the repair
-has not run. Run T25 hangs the center column's clock sinks on the column's
-taps, meets setup after its clock tree (+0.7 ps at SS) and is routed in
-detail without a router violation. Extracted before its routed repair it
-reads -243.7 ps at SS (T23 -300.8 ps), and its repair has not run. The open
-items are listed below and in `signoff/pending`.
+The top has been taken through every stage of the flow to GDS, and a whole
+`signoff` run of T25's final database (its first recorded run) passed 26
+checks, among them drc, lvs, routing, grid, power, equiv, rtl, crossings,
+gatesim, bench, coverage and mutants. `slack` (-1011.5 ps at SS),
+`electrical` and `ir` (2.19% against 1.5%) stay open. The setup loss comes
+from the routed repair, whose hold buffers drive long wires that its own
+estimate does not see (-51.2 ps estimated). Before that repair, T25's
+detailed route read -243.7 ps. Run T26 carries the register for the stash
+free check, the `-through` scan exception and an M7 grid every 2.7 um, which
+the project's own analysis of the grid alone puts at 1.23% of drop; it
+reads -144.8 ps on its global routes. Run T27 adds the new stash read
+order. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top routed -300.8 ps setup at SS (TNS -95.95 ns) and -6.0 ps hold at FF (sign-off, detailed route before the routed repair); top after its clock tree +0.7 ps setup, +10.2 ps hold at SS and +5.2 ps at FF, and -124.2 ps setup on its global routes (flow's report) | P9, 898b4f3; T23, 519154b with scripts to 40a7187; T25, 03e0ea2 |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top final -1011.5 ps setup at SS (TNS -274.7 ns) and -3.3 ps hold at FF (sign-off, after the routed repair), -243.7 ps on the detailed route before that repair (flow's report); T26 -144.8 ps on its global routes | P9, 898b4f3; T25, 519154b with scripts of 03e0ea2 and dd0967c; T26, 9a08890 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
-| channels between partitions | <= 12 um | 4.16 to 4.21 um (routed top, layout check) | T23 |
-| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, routed top) | T23 |
-| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T23 |
-| SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.50% (routed) | P9; T23 |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 2.19% on VDD and 2.16% on VSS where the partitions' current enters, 0.8% and 0.9% at most for the top's own cells (sign-off, fails) | P9, 898b4f3; T23 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (44,059 flops) passes on the routed netlist | P9; T23 |
-| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T23 |
-| cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 48,612 at synthesis | first synthesis at depth 12; top at 519154b |
+| channels between partitions | <= 12 um | 4.16 to 4.21 um (final top, layout check) | T25 |
+| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, final top) | T25 |
+| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T25 |
+| SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.67% (final) | P9; T25 |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 2.19% on VDD and 2.16% on VSS where the partitions' current enters (sign-off, fails, M7 every 10.8 um); 1.23% and 1.27% with M7 every 2.7 um (the project's own analysis of the grid alone, not sign-off) | P9, 898b4f3; T25; T26 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (44,059 flops) passes on the final netlist | P9; T25 |
+| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T25 |
+| cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 49,371 at synthesis | first synthesis at depth 12; top at e9959d3 |
 
 The planned sizes came from an estimate. At the first synthesis a partition
 had 10,776 cells at a `BANK_QUEUE_DEPTH` of 8, so the depth was set to 12, the
 top of the accepted range, which gives 12,050. The specification now states
-that size. The top holds 48,612 cells, mostly in the reorder buffers and their
+that size. The top holds 49,371 cells, mostly in the reorder buffers and their
 eight-way result writes, against the 54,000 that the size check allows. It had
 44,525 at RTL freeze, the second update-response stage added 2,076, the
-second update-request stage 1,890, and keeping the first request stage's four
-register sets apart in synthesis 121.
+second update-request stage 1,890, keeping the first request stage's four
+register sets apart in synthesis 121, and the two changes to the engine's
+stash logic 759.
 
 ## Building and testing
 
@@ -101,25 +99,28 @@ run repeats exactly.
 
 ## Open items
 
-- The routed top misses setup at SS. On T23's detailed route the sign-off
-  run reads -300.8 ps on the update responses into the engine's merge,
-  where hold buffers from the clock stage drive long wires. The routed
-  repair now takes spare hold buffers off such paths (commit 40a7187) and
-  estimated -53.1 ps on T23, but T23 has not been routed again after it.
-  Run T25 meets setup after its clock tree, reads -124.2 ps on its
-  global routes, where the fanout of the engine's `stash_table_select`
-  leads, and -243.7 ps extracted from its detailed route before the routed
-  repair, which is the next stage to run on it.
-- The sign-off run of T23's route also leaves open `ir` (2.19% where each
-  partition's current enters, against the top's 1.5%) and `electrical`
-  (2,493 pins over the slew limit at SS), and hold at `rst_n` in shift
-  (-86.8 ps at SS), for which the routed repair adds three hold buffers.
-  `equiv`, `rtl`, `clocks` and `crossings` pass there.
-- The flat timing of the routed hierarchy fails in func on the 16 scan
-  wires that the functional SDC's exception names only as the partition
-  pin (`-to`); `-through` the same pins was seen to hold in both the flat
-  and the hierarchical run, and goes in with the next build from placement.
-- `make signoff` has not yet run to its end in one piece, and no whole
-  sign-off run of the top has been recorded in `runs/signoff.csv`.
+- The final top misses setup at SS: -1011.5 ps in the recorded sign-off
+  run of T25, and -830.2 ps (flow's report) after a second routed repair
+  (commit 70ccdb7). The routed repair takes spare hold buffers off the
+  update responses into the engine's merge and then puts new ones back
+  beside the drivers, where they drive long wires that the repair times
+  without a wire. Before that repair T25's detailed route read -243.7 ps.
+  The repair has to judge a path's buffers together and time its new nets
+  on global routes, or the removal has to move to the clock stage.
+- Run T26 reads -144.8 ps on its global routes, from the fanout of the
+  engine's `stash_table_select`, which commit e9959d3 reduces (run T27).
+  The hold cells of the clock stage's last hold repair still drive long
+  wires there (T26's worst path after its clock tree, -54.2 ps).
+- `electrical` (1,041 slew misses at SS on T25's final database, mostly
+  behind the routed repair's cells) and `ir` (2.19% against 1.5%) stay
+  open. The M7 grid every 2.7 um (commit 9a08890) reads 1.23% on the grid
+  alone, and has not yet been read by a sign-off run.
+- Flat timing of the final hierarchy fails in func (the setup above, and
+  the scan wires that the old `-to` exception leaves timed, which the
+  `-through` exception of commit 51b4073 covers from T26 on) and in both
+  modes on hold at FF (-6.7 ps from `u_part7/rx_upd_rsp_data[23]` into the
+  RX response crossbar), where the partition's own cells read a few ps
+  worse flat than through its timing view.
+- `make signoff` has not yet run to its end in one piece.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
