@@ -406,3 +406,13 @@ while it ran.
      - not routed
      - 73,729 cells, 68.98% after the tree; 77,892, 12,497.1 um2, 69.15%
      - 6146f5a, 51b4073, 9a08890
+   * - `T27 <T27-stash-read-order.rst>`_
+     - bhangra_vnm
+     - groute; droute started
+     - 0 placed; +7.0 after the tree; -44.7 on the global routes
+     - 0; -2.04 ns
+     - +10.3 (SS), +10.0 (FF); -16.3 (SS), -7.8 (FF)
+     - 0
+     - not routed
+     - 74,556 cells, 69.00% after the tree; 78,690, 12,548.9 um2, 69.17%
+     - e9959d3
