@@ -70,10 +70,22 @@ of 6 to 14 fF::
     hold16358/Y (HB2xp67_ASAP7_75t_L)   14.3 fF  268.7 ps slew  144.9 ps
     u_control.u_update_engine.way0_data[53]$_DFFE_PP_/D   -44.7 slack (VIOLATED)
 
-Why this path needs about 400 ps of hold buffers at FF was not traced. A
-likely cause is that the band's and the column's register arrivals do not
-keep their order from SS to FF, and that is the next thing to read. The
-hold misses after the global route's repair (-16.3 ps at SS) are left to
-the routed stages.
+The path does not need them. On the global-route database, timed at FF
+with placement parasitics in a session of its own, the same path has 366.3
+ps of hold slack through ``hold16358``, more than the four cells' delay of
+163 ps::
+
+    844.0  data arrival time (FF)
+    477.8  data required time
+    366.3  slack (MET)
+
+The clock stage inserted them in an earlier hold repair (its tree first
+missed hold by 106.4 ps at SS), and its removal of spare hold buffers found
+no failing setup path to work on, since the stage ended at +7.0 ps. The
+global-route stage repairs setup without that removal. Taking spare hold
+buffers off paths that are close to failing, not only failing ones, and
+again before the global route's setup repair, is the next change. The hold
+misses after the global route's repair (-16.3 ps at SS) are left to the
+routed stages.
 
 Detailed routing was started on eight threads from this database.

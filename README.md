@@ -111,7 +111,10 @@ run repeats exactly.
 - Run T27 reads -44.7 ps on its global routes (T26 -144.8 ps, before the
   engine's stash read order of commit e9959d3). Its worst path is an update
   response into the engine's merge that carries four hold cells from the
-  clock stage, each driving a wire. Its detailed route was started.
+  clock stage's first hold repair, each driving a wire, while the path has
+  366 ps of hold slack at FF. The spare hold buffer removal has to reach
+  such near-failing paths and run again ahead of the global route's setup
+  repair. Its detailed route was started.
 - `electrical` (1,041 slew misses at SS on T25's final database, mostly
   behind the routed repair's cells) and `ir` (2.19% against 1.5%) stay
   open. The M7 grid every 2.7 um (commit 9a08890) reads 1.23% on the grid
