@@ -226,6 +226,16 @@ hold buffers sit on one update response, and one drives a 62.2 fF wire::
     hold23199/Y (HB2xp67_ASAP7_75t_L)   20.5 fF   386.7 ps slew  239.1 ps
     u_control.u_update_engine.way0_data[36]$_DFFE_PP_/D   -830.2 slack (VIOLATED)
 
+``signoff run --only slack,electrical`` on this final database, from the
+checkout of commit 84e1302, agrees::
+
+    setup/func/SS  -0.83021 ns, rx_upd_rsp_data[36]$_DFF_P_/QN to u_control.u_update_engine.way0_data[36]$_DFFE_PP_/D; 1577 of 29010 endpoints miss, by 257.6 ns in all
+    setup/func/FF  -0.016244 ns; 2 of 29010 endpoints miss
+    hold/func/FF   -0.002458 ns, tx_upd_rsp_data[244]$_DFF_P_/QN to u_tx_request_xbar.gen_side[1].update_bucket_pair[3]$_DFF_P_/SI
+    hold/shift/SS  -0.002355 ns, rst_n to tx1_retire_enable$_SDFF_PN1_/D
+    slew/func/SS   722 pins over; worst wire7472/A 1.411 ns (at most 0.32)
+    capacitance/func/SS 29 pins over; worst hold23208/Y 69.5 fF (at most 23.04)
+
 The removal judges each buffer alone against the hold slack of its worst
 path, so it can take several buffers off one path, and the hold repair
 then puts new ones back beside the drivers, where their long wires are
