@@ -408,11 +408,12 @@ while it ran.
      - 6146f5a, 51b4073, 9a08890
    * - `T27 <T27-stash-read-order.rst>`_
      - bhangra_vnm
-     - groute; droute started
-     - 0 placed; +7.0 after the tree; -44.7 on the global routes
-     - 0; -2.04 ns
+     - droute (and a scratch extraction)
+     - 0 placed; +7.0 after the tree; -44.7 on the global routes; -210.4
+       routed (scratch extraction, SS)
+     - 0; -2.04 ns; -57.95 ns
      - +10.3 (SS), +10.0 (FF); -16.3 (SS), -7.8 (FF)
      - 0
-     - not routed
+     - 0 (router, 10 passes)
      - 74,556 cells, 69.00% after the tree; 78,690, 12,548.9 um2, 69.17%
      - e9959d3

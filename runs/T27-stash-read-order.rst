@@ -88,4 +88,39 @@ again before the global route's setup repair, is the next change. The hold
 misses after the global route's repair (-16.3 ps at SS) are left to the
 routed stages.
 
-Detailed routing was started on eight threads from this database.
+Detailed route
+--------------
+
+Detailed routing ran through make on eight threads in 55 minutes and ended
+with no violation after 10 passes::
+
+    Total wire length = 1769173 um.
+    Total number of vias = 1158759.
+
+A scratch session read the routed database, extracted it with the
+platform's rules and timed it at SS alone (no GDS, sign-off run or project
+check)::
+
+    wns max -210.43
+    tns max -57945.91
+    max slew violations 2257
+
+That is 33.3 ps better than T25's detailed route at the worst endpoint and
+51.3 ns better in total. The worst ten endpoints are all in the engine's
+merge of the update responses (``way0_data``, ``way0_free_slot``,
+``way0_found_slot``, ``way1_data``). The routed repair, which is not fit to
+run as it stands (T25), was not run on it.
+
+Probe: spare hold buffers near failing paths
+--------------------------------------------
+
+A scratch copy of the clock stage ran on T27's placement with the spare
+hold buffer removal widened from failing setup paths to paths within 60 ps
+of failing. It took 154 of 317 such buffers off, and after the stage's
+setup and hold repair ended worse than T27's own clock stage::
+
+    flow: 154 of 317 hold buffers on failing setup paths taken off
+    flow: slow: worst setup -25.1 ps, setup TNS -59.1 ps, worst hold 10.3 ps, hold TNS 0.0 ps
+
+(T27: +7.0 ps.) Its global route was not run, so whether the change pays
+off after routing is not known. It was not kept.
