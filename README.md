@@ -38,14 +38,16 @@ detailed route read -243.7 ps. Run T26 carries the register for the stash
 free check, the `-through` scan exception and an M7 grid every 2.7 um, which
 the project's own analysis of the grid alone puts at 1.23% of drop; it
 reads -144.8 ps on its global routes. Run T27 adds the new stash read
-order, meets setup and hold after its clock tree (+7.0 ps at SS) and reads
--44.7 ps (TNS -2.04 ns) on its global routes, with no overflow. The open items are listed below and in `signoff/pending`.
+order, meets setup and hold after its clock tree (+7.0 ps at SS), reads
+-44.7 ps (TNS -2.04 ns) on its global routes, with no overflow, and is
+routed in detail without a router violation (-210.4 ps extracted at SS,
+T25 -243.7 ps). The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top final -1011.5 ps setup at SS (TNS -274.7 ns) and -3.3 ps hold at FF (sign-off, after the routed repair), -243.7 ps on the detailed route before that repair (flow's report); T27 +7.0 ps after its clock tree and -44.7 ps on its global routes (flow's report) | P9, 898b4f3; T25, 519154b with scripts of 03e0ea2 and dd0967c; T27, e9959d3 |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top final -1011.5 ps setup at SS (TNS -274.7 ns) and -3.3 ps hold at FF (sign-off, after the routed repair), -243.7 ps on the detailed route before that repair (flow's report); T27 +7.0 ps after its clock tree, -44.7 ps on its global routes and -210.4 ps on its detailed route (flow's rules, scratch extraction) | P9, 898b4f3; T25, 519154b with scripts of 03e0ea2 and dd0967c; T27, e9959d3 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
@@ -112,9 +114,10 @@ run repeats exactly.
   engine's stash read order of commit e9959d3). Its worst path is an update
   response into the engine's merge that carries four hold cells from the
   clock stage's first hold repair, each driving a wire, while the path has
-  366 ps of hold slack at FF. The spare hold buffer removal has to reach
-  such near-failing paths and run again ahead of the global route's setup
-  repair. Its detailed route was started.
+  366 ps of hold slack at FF. Its detailed route reads -210.4 ps at SS
+  (scratch extraction), again on the update responses into the engine's
+  merge. Widening the clock stage's spare hold buffer removal to paths
+  within 60 ps of failing ended that stage at -25.1 ps (probe, not kept).
 - `electrical` (1,041 slew misses at SS on T25's final database, mostly
   behind the routed repair's cells) and `ir` (2.19% against 1.5%) stay
   open. The M7 grid every 2.7 um (commit 9a08890) reads 1.23% on the grid
