@@ -84,6 +84,94 @@ dict for {name count} [hold_cell_loads $block] {
 }
 puts "flow: $swapped hold cells with moved loads given a buffer's drive"
 
+# Split each net of the scan enable's tree whose loads lie on both sides of
+# the partition row outside the center column. Cut by location at placement,
+# 19 of T29's 563 tree nets took loads of both bands beside the partitions,
+# and their BUFx4 drove a wire across them with up to 860 ps of slew at SS
+# (T28's sign-off read 1.28 ns at an SE pin). The loads across the row from
+# the driver get a BUFx4 of their own beside them, from the driver's input
+# net, lowest level first, so that a new buffer's input net is split in its
+# turn. Placement now cuts the tree by band, so this finds nothing on a
+# newly placed top.
+set row_south 1e12
+set row_north -1e12
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set row_south [expr {min($row_south, [$box yMin])}]
+        set row_north [expr {max($row_north, [$box yMax])}]
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+}
+set row_middle [expr {($row_south + $row_north) / 2}]
+set column {0 0}
+set previous_right ""
+foreach edge [lsort -integer -index 0 $edges] {
+    lassign $edge left right
+    if {$previous_right ne "" && $left - $previous_right > [lindex $column 1] - [lindex $column 0]} {
+        set column [list $previous_right $left]
+    }
+    set previous_right $right
+}
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+proc in_column {x} {
+    global column
+    expr {$x >= [lindex $column 0] && $x <= [lindex $column 1]}
+}
+set tree_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^scan_en_tree(\d+)_} [[$driver getInst] getName] -> level]} {
+        dict lappend tree_nets $level $net
+    }
+}
+set split 0
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach level [lsort -integer [dict keys $tree_nets]] {
+    foreach net [dict get $tree_nets $level] {
+        set driver [$net getFirstOutput]
+        lassign [pin_location $driver] driver_x driver_y
+        set across {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [pin_location $iterm] x y
+            if {($y > $row_middle) != ($driver_y > $row_middle) && !([in_column $x] && [in_column $driver_x])} {
+                lappend across [list $x $y $iterm]
+            }
+        }
+        if {![llength $across]} {
+            continue
+        }
+        set name scan_en_split_$split
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set split_net [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm Y] connect $split_net
+        set sum_x 0
+        set sum_y 0
+        foreach entry $across {
+            lassign $entry x y iterm
+            $iterm disconnect
+            $iterm connect $split_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $across]}] [expr {$sum_y / [llength $across]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        incr split
+    }
+}
+puts "flow: $split nets of the scan enable's tree split at the partition row"
+
 # Repair slew with buffers, which the don't-use list keeps from the HB
 # cells. On T25's route, with HB cells free, an HB1xp67 became a wire
 # repeater and drove 85 fF with 1.6 ns of slew.
@@ -95,7 +183,8 @@ puts "flow: design repaired [clock format [clock seconds] -format %T]"
 # that it put on a long wire drove 94.3 fF with 400 ps of slew (-428.2 ps).
 set strengthened 0
 foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+        && ![string match scan_en_split_* [$inst getName]]} {
         $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
         incr strengthened
     }
@@ -115,6 +204,8 @@ puts "flow: setup repaired [clock format [clock seconds] -format %T]"
 # while the endpoint keeps 40 ps of setup slack at SS. With HB4xp67
 # cells (about 52 ps at SS) the 33 misses of T27's route all had too little
 # setup slack, most of them partition outputs that miss by 9.1 ps at SS.
+# A partition's input is padded to 10 ps, because flat timing of T28 read its
+# registers 4.4 ps worse at FF than the view did.
 # Take the endpoints before any pad, since each search can replace the paths
 # found before it, and map each to the database by its timing pin. Looked up
 # by name, no endpoint of T28 was found, and every miss was declined.
@@ -132,6 +223,13 @@ set micron [$block getDbUnitsPerMicron]
 set hold_misses [lmap path [find_timing_paths -path_delay min -slack_max 5.0 -group_path_count 2000 -endpoint_path_count 1] {
     get_property $path endpoint
 }]
+set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]
+foreach path [find_timing_paths -path_delay min -to $partition_inputs -slack_max 10.0 -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {$pin ni $hold_misses} {
+        lappend hold_misses $pin
+    }
+}
 foreach pin $hold_misses {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -141,8 +239,9 @@ foreach pin $hold_misses {
     set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    set target [expr {[[[$iterm getInst] getMaster] isBlock] ? 10.0 : 5.0}]
     set stage 0
-    while {[worst_slack_at $pin min] < 5.0 && $stage < 6} {
+    while {[worst_slack_at $pin min] < $target && $stage < 6} {
         set setup [worst_slack_at $pin max -scenes slow]
         if {$setup < 40.0} {
             lappend declined [format "%s (setup %.1f ps)" [get_full_name $pin] $setup]

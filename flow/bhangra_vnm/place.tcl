@@ -147,8 +147,19 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # Build the scan enable's tree by location before repair. It reaches every
-# flop, clock gate and partition, and shifts at 100 MHz.
-buffer_by_location scan_en BUFx4_ASAP7_75t_L 24
+# flop, clock gate and partition, and shifts at 100 MHz. Each band's loads
+# are cut apart: cut by location alone, 23 of T29's 563 tree nets took
+# loads of both bands, and their wires crossed the row with up to 860 ps of
+# slew at SS.
+set row_south 1e12
+set row_north -1e12
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set row_south [expr {min($row_south, [[$inst getBBox] yMin])}]
+        set row_north [expr {max($row_north, [[$inst getBBox] yMax])}]
+    }
+}
+buffer_by_location scan_en BUFx4_ASAP7_75t_L 24 [expr {($row_south + $row_north) / 2}]
 
 # Buffer the ports and repair slew, capacitance and fanout. The partition
 # views carry no slew limit on their pins, so long nets into them are
