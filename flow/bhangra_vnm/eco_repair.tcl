@@ -84,6 +84,12 @@ dict for {name count} [hold_cell_loads $block] {
 }
 puts "flow: $swapped hold cells with moved loads given a buffer's drive"
 
+# Move the loads that a kept hold buffer delays for nothing to its input net.
+# On T30's final database an HB2xp67 that one hold path needed drove eight
+# loads with 647 ps of slew, on the worst path (-167.9 ps at SS).
+lassign [move_spare_hold_loads 20.0 150.0] changed moved
+puts "flow: $moved loads of $changed hold buffers moved ahead of them"
+
 # Split each net of the scan enable's tree whose loads lie on both sides of
 # the partition row outside the center column. Cut by location at placement,
 # 19 of T29's 563 tree nets took loads of both bands beside the partitions,
