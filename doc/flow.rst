@@ -433,7 +433,16 @@ paths: on T27's route the worst path ran through five of them with 449 ps
 of hold slack at FF, and HB cells cost far more on a routed wire than on
 the placement estimate. The resizer's own buffer removal declines them
 (RSZ-0097). A hold cell that takes over the loads of a removed buffer
-becomes a ``BUFx4f``.
+becomes a ``BUFx4f``. A hold buffer that stays keeps only the loads whose
+worst hold path needs its delay, and the others move to its input net: on
+T30 an ``HB2xp67`` that one hold path needed drove eight loads on the worst
+path.
+
+Next it splits every net of the scan enable's tree whose loads lie on both
+sides of the partition row outside the center column, giving the loads
+across the row a ``BUFx4`` of their own. The top's placement now cuts that
+tree by band, so the step finds nothing on a newly placed top, but T29's
+placement left 19 such nets with up to 860 ps of slew at SS.
 
 The stage then repairs slew with buffers, the HB cells barred, and gives
 every new buffer a ``BUFx12f``'s drive, because the repair sizes it for a
@@ -441,7 +450,9 @@ net that has no wire yet (a ``BUFx2`` drove 94.3 fF on T28). It repairs
 setup at SS by Vt swaps, sizing and pin swaps alone, so that the nets it
 touches keep their extracted wires, and pads each remaining hold miss with
 ``BUFx2`` cells beside the capturing pin while that endpoint keeps 40 ps of
-setup slack at SS. Cells that the repair left alone are locked while the new
+setup slack at SS. A partition input is padded to 10 ps rather than 5,
+because flat timing reads a partition's input registers a few ps worse at
+FF than its timing view does (4.4 ps on T28). Cells that the repair left alone are locked while the new
 and resized ones are legalized. The stage also puts three ``HB4xp67`` ahead
 of the first stage of the core reset synchronizer, because in shift mode
 ``rst_n`` is timed for hold against that flop's late clock branch, which
@@ -449,7 +460,8 @@ the functional repair never sees. It saves the database with the new
 global routes.
 
 ``eco`` then takes the wires off every signal net and routes the whole top
-again in detail (about 80 minutes on eight threads). With the old wires
+again in detail (80 to 125 minutes on eight threads). Its last iterations
+run on one thread in the densest spot, at the ends of the center column. With the old wires
 kept on the untouched nets, the router counted 2.9 million violations at
 60% of its first pass on T16, and 128,150 at 10% on T28, whose repair moved
 no untouched cell, because a new session routes every net on its guides
@@ -462,7 +474,10 @@ figures are estimates, and the final stage's extraction gives the figures
 that count. On T25 the repair estimated -51.2 ps at SS and the final stage
 read -1011.5 ps. On T28, with the removal and sizing above but before the
 new buffers got their drive, it estimated -61.9 ps and the final stage read
--428.2 ps (TNS -6.24 ns, against -257.6 ns on T25). The routed repair is
+-428.2 ps (TNS -6.24 ns, against -257.6 ns on T25). On T30 it estimated
++10.0 ps and the final stage read -167.9 ps (TNS -32.8 ns): a hold cell left
+driving eight loads, and the reorder buffers' entry writes, which lose
+about 80 ps to the 5% derate on clock paths that share only the root. The routed repair is
 therefore still the open part of the top's flow.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.

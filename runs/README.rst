@@ -429,7 +429,8 @@ while it ran.
      - e9959d3 with scripts of 021a032, af21c35 and 4510876
    * - `T29 <T29-merged-update-responses.rst>`_
      - bhangra_vnm
-     - eco_repair (estimate); eco route stopped with the session
+     - eco_repair (estimate); eco route stopped twice, the second time at 177
+       violations in its 17th iteration
      - 0 placed; +6.4 after the tree; -29.1 on the global routes; -159.7
        routed; +10.0 estimated after the routed repair
      - 0; 0; -0.29 ns; -61.48 ns routed (scratch, SS)
@@ -439,3 +440,34 @@ while it ran.
      - 0 (router)
      - 71,252 cells, 68.75% after the tree; 74,993, 11,977.9 um2, 68.91%
      - d4b23d0 with scripts of ce33087
+   * - `T30 <T30-routed-repair-on-t29.rst>`_
+     - bhangra_vnm
+     - final, GDS, whole sign-off run (T29's route through the routed repair
+       of e089649)
+     - -159.7 routed before repair; +10.0 estimated after it; -167.9 final
+     - -61.48 ns; -32.83 ns final
+     - +4.2 (SS) final stage; -11.3 (FF), -3.9 (TT) sign-off
+     - 0
+     - 0 (router, eco route)
+     - 67,999 cells (layout check), SLVT 12.01%
+     - d4b23d0 with scripts of e089649
+   * - `T31 <T31-scan-enable-by-band.rst>`_
+     - bhangra_vnm
+     - place (probe of the scan enable's tree)
+     - +2.24 placed
+     - 0
+     - +13.14 (ideal clocks)
+     - not routed
+     - not routed
+     - 59,963 cells, 68.23%
+     - d4b23d0 with scripts of e089649
+   * - `T32 <T32-hold-loads-moved.rst>`_
+     - bhangra_vnm
+     - eco_repair (estimate); eco route stopped unfinished
+     - -159.7 routed before repair; +10.0 estimated after it
+     - -61.48 ns routed
+     - +8.3 (SS), +5.1 (FF) estimated
+     - 0
+     - not finished
+     - 792 cells changed by the repair
+     - d4b23d0 with scripts of e2016a0

@@ -134,8 +134,35 @@ The routed repair of commit ce33087 then ran on the route::
 
 These are the repair's own estimates. The nets of its 260 slew buffers and
 23 hold pads have no wire yet, and T28's estimate of -61.9 ps became
--428.2 ps once the top was routed again. The eco route (the whole top
-again, about 80 minutes on eight threads) was started and then stopped
-unfinished at the end of the session, so T29 has no final database, GDS, sign-off run or project
-check. Its next step is that eco route and the final stage, then a whole
-sign-off run.
+-428.2 ps once the top was routed again.
+
+Eco route
+---------
+
+The eco route (the whole top again, eight threads) was first started at the
+end of the previous session and stopped unfinished. Started again through
+make, it ran beside T30's eco route on the same detailed route and did not
+converge. From the tenth iteration on, every violation lay in one spot of
+about 20 by 15 um at the south end of the center column::
+
+    Completing 100% with 174 violations.
+    [INFO DRT-0199]   Number of violations = 174.
+    [INFO DRT-0195] Start 15th optimization iteration.
+    Completing 100% with 177 violations.
+    [INFO DRT-0199]   Number of violations = 177.
+
+    violation type: Short
+        srcs: net:net984 net:net7420
+        bbox = (583.9870, 36.3240) - (584.1590, 36.3420) on Layer M2
+
+Each iteration there ran on one thread and took 10 to 25 minutes. The same
+spot held the last 99 violations of the detailed route, which cleared them in
+its 17th iteration. It holds the RX reorder buffer's value gates: a 9 by 9 um
+box at (577, 32) um contains 403 cells on 68.2 of its 81 um2 (84%) with 1,516
+signal pins, among them 82 OA222x2 of the entry writes, 42 HB2xp67, 10 of the
+16 ``u_rx0_rob`` value gates and 14 of their gated clock buffers. In 10 um
+bins of the detailed route, the 15 densest all lie at the two ends of the
+column, at 75 to 86% of cell area. The run was stopped after 2 hours 55 minutes, at 177
+violations in its 17th iteration, so T29 has no final database. T30, the same
+detailed route through the routed repair of commit e089649, converged and
+took its place.

@@ -9,9 +9,9 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Routed top level, run T28](doc/images/bhangra_vnm_routed.png)
+![Routed top level, run T30](doc/images/bhangra_vnm_routed.png)
 
-The picture shows the final database of run T28 (1,205.9 x 182.0 um):
+The picture shows the final database of run T30 (1,205.9 x 182.0 um):
 eight partitions as abstracts, the TX band to the north, the RX band to the
 south and the 120 um center column. It was drawn by `flow/common/image.tcl`
 and scaled down.
@@ -23,40 +23,35 @@ specification's section on RTL freeze, the last in commit d4b23d0). The
 partition `vnm_partition` is routed to GDS on its 132.3 x 129.6 um outline
 and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of commit
 898b4f3), and passed again on the same layout from the checkouts of
-commits f1c3e95, 285ecb2 and e9681cc.
+commits f1c3e95, 285ecb2, e9681cc and a30093c.
 
-The top has been taken through every stage of the flow to GDS. The latest
-whole `signoff` run, on T28's final database (T27's route through the
-reworked routed repair), passed the other checks, among them drc, lvs,
-routing, grid, ir (1.24% on VDD, 1.29% on VSS against 1.5%, the first run on
-the M7 grid every 2.7 um), power, equiv, rtl, crossings, gatesim, bench,
-coverage and mutants. `slack` (-428.2 ps at SS, TNS -6.24 ns, and up to
--4.3 ps of hold), `electrical` (654 slew misses) and `clocks` (port
-register skew 48.7 ps against 45.45 ps) stay open. `levels` failed
-because the partition's last run predated the engine's RTL, and the
-partition's whole run from the checkout of commit e9681cc then passed
-again (SIGNOFF PASS, 27 passed). Run T29 merges the update
-responses per way in the crossbars (commit d4b23d0), which took the engine's
-merge off the worst paths: it reads -29.1 ps (TNS -0.29 ns) on its global
-routes with no overflow and hold met at both corners, and -159.7 ps on its
-detailed route, before its routed repair (estimated +10.0 ps). The open items are
-listed below and in `signoff/pending`.
+The top has been taken through every stage of the flow to GDS. Run T30
+(the RTL of commit d4b23d0, whose crossbars merge the update responses per
+way, through the routed repair of commit e089649) is the latest final
+database. Its whole `signoff` run passed 26 checks, among them
+drc, lvs, routing, grid, ir (1.24% on VDD, 1.28% on VSS against 1.5%),
+power, equiv, rtl, crossings, gatesim, bench, coverage, mutants and levels.
+Port register skew now passes (24.1 ps at SS against 45.45 ps), and
+`clocks` failed only on its pending row, which has been removed. `slack`
+(-167.9 ps at SS, TNS -32.83 ns, and -11.3 ps of hold at FF) and
+`electrical` (616 slew and 3 capacitance misses) stay open. The open items
+are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top final -428.2 ps setup at SS (TNS -6.24 ns), -4.3 ps worst hold (sign-off, after the reworked routed repair; T25 -1011.5 ps); T29 +6.4 ps after its clock tree, -29.1 ps on its global routes and -159.7 ps on its detailed route (flow's reports) | P9, 898b4f3; T28, e9959d3 with scripts of 4510876; T29, d4b23d0 |
+| core clock, SS 0.63 V 100 C | 909 ps, setup WNS >= 0 | partition +9.0 ps setup, +1.7 ps hold (routed, sign-off); top final -167.9 ps setup at SS (TNS -32.83 ns, 1,150 endpoints), -11.3 ps worst hold at FF (sign-off; T28 -428.2 ps, T25 -1011.5 ps) | P9, 898b4f3; T30, d4b23d0 with scripts of e089649 |
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
-| channels between partitions | <= 12 um | 4.16 to 4.21 um (final top, layout check) | T28 |
-| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, final top) | T28 |
-| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T28 |
-| SLVT share | <= 32% of cells | partition 11.3% (routed), top 13.46% (final) | P9; T28 |
-| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 1.24% on VDD and 1.29% on VSS with M7 every 2.7 um (sign-off; 2.19% with M7 every 10.8 um, T25) | P9, 898b4f3; T28 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (44,060 flops) passes on the final netlist | P9; T28 |
-| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T28 |
+| channels between partitions | <= 12 um | 4.16 to 4.21 um (final top, layout check) | T30 |
+| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, final top) | T30 |
+| routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T30 |
+| SLVT share | <= 32% of cells | partition 11.3% (routed), top 12.01% (final) | P9; T30 |
+| static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 1.24% on VDD and 1.28% on VSS with M7 every 2.7 um (sign-off; 2.19% with M7 every 10.8 um, T25) | P9, 898b4f3; T30 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (43,292 flops) passes on the final netlist | P9; T30 |
+| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T30 |
 | cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 47,223 at synthesis | first synthesis at depth 12; top at d4b23d0 |
 
 The planned sizes came from an estimate. At the first synthesis a partition
@@ -102,32 +97,27 @@ run repeats exactly.
 
 ## Open items
 
-- The final top misses setup at SS: -428.2 ps in the recorded sign-off run
-  of T28 (TNS -6.24 ns; T25 -1011.5 ps). The routed repair now takes spare
-  hold buffers off near-failing paths and repairs setup by sizing alone,
-  but its slew repair put a BUFx2 on a long wire of the worst path, and the
-  removal left four HB2xp67 there. Commit ce33087 widens the removal and
-  gives new slew buffers a BUFx12f's drive. It has not yet run to a final
-  database.
-- Hold misses by up to 4.3 ps in the same run (a partition output at SS,
-  the RX hash context at FF, `rst_n` in shift). The routed repair's hold
-  pads found none of their endpoints on T28, which commit 55bc8cf fixes.
-- Run T29 (update responses merged per way, commit d4b23d0) reads -29.1 ps
-  on its global routes and -159.7 ps on its detailed route (extracted at
-  SS), where the worst paths run from the result repeaters into the error
-  log and the reorder buffers, again through hold cells of the earlier
-  stages. Its routed repair estimates +10.0 ps and +5.1 ps of hold, an
-  estimate that leaves 283 new nets unseen. Its eco route, final stage and
-  sign-off run are the next step.
-- `electrical`: 654 slew misses at SS on T28's final database, the worst
-  on the scan enable's distribution, and 4 capacitance misses on new
-  repeaters of the routed repair.
-- `clocks`: the port registers spread 48.7 ps from their mean at SS
-  against 45.45 ps in T28's sign-off run (T25's run passed).
-- Flat timing of T28's final hierarchy fails in func on the setup above,
-  and in both modes on hold at FF (-4.4 ps from `part_rx_lk1_valid[6]` into
-  `u_part6`), where the partition's own cells read a few ps worse flat than
-  through its timing view.
-- `make signoff` has not yet run to its end in one piece.
+- The final top misses setup at SS: -167.9 ps in the recorded sign-off run
+  of T30 (TNS -32.83 ns; T28 -428.2 ps, T25 -1011.5 ps). The worst path runs
+  through a hold buffer that one hold path needs and that drives eight
+  loads. Commit e2016a0 moves the other loads ahead of such buffers (run
+  T32), which has not yet reached a final database.
+- 1,050 of the 1,150 failing endpoints are the reorder buffers' entry
+  writes (-70 to -90 ps), whose launch and capture clock paths share only
+  the root, so the 5% derate takes about 80 ps.
+- Hold misses by up to 11.3 ps at FF in the same run (58 endpoints), from a
+  partition output of `u_part7` into the response crossbar, and by 21.2 ps
+  on the same path in flat timing. The route left `u_part7`'s registers
+  43.4 ps ahead of the top's mean at SS.
+- `electrical`: 616 slew misses at SS on T30's final database, the worst on
+  the RX request crossbar's update repeaters and on the scan-enable split
+  buffers of the routed repair, and 3 capacitance misses on hold buffers.
+  Placement now cuts the scan enable's tree by band (run T31), which no
+  routed run has used yet.
+- The eco route slows down in the densest spots, at the two ends of the
+  center column (75 to 86% of cell area in 10 um bins). T29's eco route did
+  not converge there.
+- `make signoff` has not yet run to its end in one piece. From an empty
+  build folder it needs about 11 hours, longer than a working session.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
