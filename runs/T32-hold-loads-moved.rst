@@ -47,7 +47,12 @@ Result
 T30's, because it times the moved loads on the old wires, so only the eco
 route and the final stage can show the gain.
 
-The eco route was started on eight threads beside T30's sign-off run, and
-was stopped unfinished at the end of the session (825 violations after its
-fifth iteration, 1 hour 12 minutes in), so T32 has no final database yet.
+The eco route was started on eight threads beside T30's sign-off run and
+was stopped unfinished at the end of the session, 1 hour 34 minutes in, so
+T32 has no final database yet. It converged more slowly than T30's, whose
+count was 319 at the same point (its tenth)::
+
+    [INFO DRT-0199]   Number of violations = 474.
+    [INFO DRT-0199]   Number of violations = 431.
+
 The next full run repeats this repair from a new placement.
