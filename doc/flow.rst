@@ -451,13 +451,13 @@ setup at SS by Vt swaps, sizing and pin swaps alone, so that the nets it
 touches keep their extracted wires, and pads each remaining hold miss with
 ``BUFx2`` cells beside the capturing pin while that endpoint keeps 40 ps of
 setup slack at SS. A partition input is padded to 10 ps rather than 5,
-because flat timing reads a partition's input registers a few ps worse at
-FF than its timing view does (4.4 ps on T28). Cells that the repair left alone are locked while the new
-and resized ones are legalized. The stage also puts three ``HB4xp67`` ahead
-of the first stage of the core reset synchronizer, because in shift mode
-``rst_n`` is timed for hold against that flop's late clock branch, which
-the functional repair never sees. It saves the database with the new
-global routes.
+because flat timing reads a partition's input registers a few ps worse at FF
+than its timing view does (4.4 ps on T28). Cells that the repair left alone
+are locked while the new and resized ones are legalized. The stage also puts
+three ``HB4xp67`` ahead of the first stage of the core reset synchronizer,
+because in shift mode ``rst_n`` is timed for hold against that flop's late
+clock branch, which the functional repair never sees. It saves the database
+with the new global routes.
 
 ``eco`` then takes the wires off every signal net and routes the whole top
 again in detail (80 to 125 minutes on eight threads). Its last iterations
