@@ -100,7 +100,15 @@ The top also removes the buffers that ABC left in its netlist and repairs
 with a 200 um limit on wire length, because the partition views carry no slew
 limit on their pins. Before that repair, the top's scan enable (10,906 loads)
 gets a buffer tree built by location in ``flow/common/fanout.tcl``, which cut
-``repair_design`` from 35 to 13 minutes. The top then legalizes and runs
+``repair_design`` from 35 to 13 minutes. Right after global placement, the
+top moves the response crossbars' result and credit registers into the
+center column, at the column's edge on their partition's side and in the
+band of their direction. These registers only repeat a partition's outputs,
+and all their loads are in the column, so the wire-length placer is free to
+leave them anywhere between the two. Left near their partitions (run T30),
+the reorder buffers' entry writes behind them carried up to 350 um of wire,
+and their clock came from a band tap, which shares only the root with the
+column's taps. The top then legalizes and runs
 ``repair_timing`` for setup at SS. Until global routing, the top prices
 its signal wires as M4, because its long nets run along the bands on M4 and
 M6 (M7 is the only layer over a partition) and the platform's average wire

@@ -211,7 +211,10 @@ puts "flow: setup repaired [clock format [clock seconds] -format %T]"
 # cells (about 52 ps at SS) the 33 misses of T27's route all had too little
 # setup slack, most of them partition outputs that miss by 9.1 ps at SS.
 # A partition's input is padded to 10 ps, because flat timing of T28 read its
-# registers 4.4 ps worse at FF than the view did.
+# registers 4.4 ps worse at FF than the view did. A register behind a
+# partition output is padded to 30 ps: on T30, near_data[424] behind
+# u_part7 read +5.1 ps here, -11.3 ps in sign-off after the eco route and
+# -21.2 ps in flat timing, and those paths are wires with setup to spare.
 # Take the endpoints before any pad, since each search can replace the paths
 # found before it, and map each to the database by its timing pin. Looked up
 # by name, no endpoint of T28 was found, and every miss was declined.
@@ -236,6 +239,15 @@ foreach path [find_timing_paths -path_delay min -to $partition_inputs -slack_max
         lappend hold_misses $pin
     }
 }
+set output_targets {}
+set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+foreach path [find_timing_paths -path_delay min -through $partition_outputs -slack_max 30.0 -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    dict set output_targets [get_full_name $pin] 30.0
+    if {$pin ni $hold_misses} {
+        lappend hold_misses $pin
+    }
+}
 foreach pin $hold_misses {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     if {$iterm eq "NULL" || $iterm eq ""} {
@@ -246,6 +258,9 @@ foreach pin $hold_misses {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
     set target [expr {[[[$iterm getInst] getMaster] isBlock] ? 10.0 : 5.0}]
+    if {[dict exists $output_targets [get_full_name $pin]]} {
+        set target [dict get $output_targets [get_full_name $pin]]
+    }
     set stage 0
     while {[worst_slack_at $pin min] < $target && $stage < 6} {
         set setup [worst_slack_at $pin max -scenes slow]

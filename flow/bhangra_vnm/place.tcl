@@ -22,8 +22,100 @@ global_placement -density 0.60
 puts "flow: placed globally [clock format [clock seconds] -format %T]"
 unset_dont_touch [get_nets {scan_en scan_tie_low}]
 
-# Sort the flops by clock domain
+# Move the response crossbar's result registers into the center column, at
+# its edge on their partition's side, in the band of their direction. Each
+# one only repeats a partition's lookup response or credit, and every load
+# is in the column, so the placer leaves it anywhere between the two. On
+# T30's final database rx_result_valid[1] sat 350 um west of the column, on
+# a band tap, and the reorder buffers' entry writes lost 165 ps to its wire
+# and some 80 ps to a clock path that shared only the root with theirs
+# (1,050 endpoints at -70 to -90 ps). In the column the register hangs on a
+# column tap, behind the center buffer's delay that the entries share too.
 set block [ord::get_db_block]
+set core_area [$block getCoreArea]
+set column_left [$core_area xMin]
+set column_right [$core_area xMax]
+set row_south 1e12
+set row_north -1e12
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend partitions $inst
+        set row_south [expr {min($row_south, [$box yMin])}]
+        set row_north [expr {max($row_north, [$box yMax])}]
+    }
+}
+set middle_x [expr {([$core_area xMin] + [$core_area xMax]) / 2}]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$box xMax] <= $middle_x} {
+        set column_left [expr {max($column_left, [$box xMax])}]
+    } else {
+        set column_right [expr {min($column_right, [$box xMin])}]
+    }
+}
+proc result_register {iterm} {
+    expr {[[$iterm getMTerm] getName] eq "D" && [string match SDF* [[[$iterm getInst] getMaster] getName]]}
+}
+set result_groups {}
+foreach inst $partitions {
+    set side [expr {[[$inst getBBox] xMax] <= $middle_x ? "west" : "east"}]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![$iterm isOutputSignal] || ![regexp {^(tx|rx)_(rsp_|lk[01]_credit)} $pin -> direction]} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[result_register $load]} {
+                dict lappend result_groups "$direction $side" [$load getInst]
+                continue
+            }
+
+            # Take a reset gate ahead of a register along with it
+            set gate [$load getInst]
+            set output [$gate getFirstOutput]
+            if {$output eq "NULL" || [string match SDF* [[$gate getMaster] getName]]} {
+                continue
+            }
+            set inputs {}
+            foreach pin [[$output getNet] getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend inputs $pin
+                }
+            }
+            if {[llength $inputs] == 1 && [result_register [lindex $inputs 0]]} {
+                dict lappend result_groups "$direction $side" [[lindex $inputs 0] getInst] $gate
+            }
+        }
+    }
+}
+
+# Stack each group in columns of cells along its band's rows, from 2 um
+# inside the column edge inward; legalization spreads them afterwards
+set row_height 270
+set band_rows [expr {($row_south - [$core_area yMin]) / $row_height - 4}]
+set moved 0
+dict for {key cells} $result_groups {
+    lassign $key direction side
+    set bottom [expr {$direction eq "tx" ? $row_north + 2 * $row_height : [$core_area yMin] + 2 * $row_height}]
+    set index 0
+    foreach cell $cells {
+        set step [expr {($index / $band_rows) * 1500 + 2000}]
+        set x [expr {$side eq "west" ? $column_left + $step : $column_right - $step - [[$cell getMaster] getWidth]}]
+        set y [expr {$bottom + ($index % $band_rows) * $row_height}]
+        $cell setLocation $x $y
+        incr index
+        incr moved
+    }
+}
+puts [format "flow: %d result registers and gates moved into the column, %.1f to %.1f um" $moved \
+    [expr {$column_left / 1000.0}] [expr {$column_right / 1000.0}]]
+
+# Sort the flops by clock domain
 set core_flops {}
 set apb_flops {}
 foreach inst [$block getInsts] {
@@ -86,7 +178,6 @@ foreach bterm [$block getBTerms] {
 # on the east edge, a millimetre from partition 0: each chain runs west from
 # its input through every other flop, enters its partition on the way, and
 # returns east through the rest, so that no hop spans the strip.
-set core_area [$block getCoreArea]
 set middle [expr {([$core_area yMin] + [$core_area yMax]) / 2}]
 set halves {0 {} 1 {}}
 foreach entry $core_flops {
