@@ -463,7 +463,8 @@ while it ran.
      - d4b23d0 with scripts of e089649
    * - `T32 <T32-hold-loads-moved.rst>`_
      - bhangra_vnm
-     - eco_repair (estimate); eco route stopped unfinished
+     - eco_repair (estimate); eco route stopped unfinished twice, the
+       second time after 4 h 39 min at 220 violations
      - -159.7 routed before repair; +10.0 estimated after it
      - -61.48 ns routed
      - +8.3 (SS), +5.1 (FF) estimated
@@ -471,3 +472,15 @@ while it ran.
      - not finished
      - 792 cells changed by the repair
      - d4b23d0 with scripts of e2016a0
+   * - `T33 <T33-result-registers-in-column.rst>`_
+     - bhangra_vnm
+     - final, GDS (no sign-off run yet)
+     - +8.29 placed; +7.2 after the tree; -22.9 on the global routes;
+       -176.5 routed; +10.8 estimated after the routed repair; -139.4 final
+     - 0; 0; -0.26 ns; -1.49 ns final
+     - +11.2 (SS), +8.3 (FF) after the tree; -5.4 (SS), +4.9 (FF) on the
+       global routes; +21.8 (SS) final stage
+     - 0
+     - 0 (router, eco route)
+     - 60,902 cells, 68.35% placed; 75,257, 68.99% after global routing
+     - d4b23d0 with scripts of 88e1688

@@ -56,3 +56,8 @@ count was 319 at the same point (its tenth)::
     [INFO DRT-0199]   Number of violations = 431.
 
 The next full run repeats this repair from a new placement.
+
+A second eco route from the same repair ran on eight threads for 4 hours
+39 minutes in the next session, beside T33, and was stopped at 220
+violations in its 21st count (250 at its 16th, then 715, 415, 288 and 220).
+T32 therefore has no final database, and T33 replaces it.

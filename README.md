@@ -9,9 +9,9 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Routed top level, run T30](doc/images/bhangra_vnm_routed.png)
+![Routed top level, run T33](doc/images/bhangra_vnm_routed.png)
 
-The picture shows the final database of run T30 (1,205.9 x 182.0 um):
+The picture shows the final database of run T33 (1,205.9 x 182.0 um):
 eight partitions as abstracts, the TX band to the north, the RX band to the
 south and the 120 um center column. It was drawn by `flow/common/image.tcl`
 and scaled down.
@@ -25,7 +25,12 @@ and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of commit
 898b4f3), and passed again on the same layout from the checkouts of
 commits f1c3e95, 285ecb2, e9681cc and a30093c.
 
-The top has been taken through every stage of the flow to GDS. Run T30
+The top has been taken through every stage of the flow to GDS. Run T33
+(scripts of commit 88e1688, which place the response crossbars' result
+registers at the center column's edge) is the newest final database: its
+final stage reads -139.4 ps of setup at SS, TNS -1.49 ns, and +21.8 ps of
+hold at SS, with 507 slew misses. It has had no `signoff` run or project
+check yet, so the figures below stay those of T30. Run T30
 (the RTL of commit d4b23d0, whose crossbars merge the update responses per
 way, through the routed repair of commit e089649) is the latest final
 database. Its whole `signoff` run passed 26 checks, among them
@@ -97,6 +102,11 @@ run repeats exactly.
 
 ## Open items
 
+- T33's final database (-139.4 ps at SS, TNS -1.49 ns, final stage only)
+  waits for its sign-off run and the project's checks. Its routed worst path
+  ran through four hold cells on the update merge, and its final database
+  misses at 50 endpoints (T30: 1,150), all on the update responses into the
+  engine and the error logs.
 - The final top misses setup at SS: -167.9 ps in the recorded sign-off run
   of T30 (TNS -32.83 ns; T28 -428.2 ps, T25 -1011.5 ps). The worst path runs
   through a hold buffer that one hold path needs and that drives eight
