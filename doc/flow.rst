@@ -364,7 +364,7 @@ Top clock tree and routing
 --------------------------
 
 ``make top-final`` takes the placed top through ``cts``, ``groute``,
-``droute``, ``eco_repair``, ``eco`` and ``final`` in ``flow/bhangra_vnm/`` and
+``droute``, ``eco_repair``, ``eco``, ``eco2_repair``, ``eco2`` and ``final`` in ``flow/bhangra_vnm/`` and
 streams its GDS with the partition's layout merged in. The clock stage builds the tree of the plan by
 hand: a root buffer in the north band above the center column, trunks of
 ``BUFx12`` repeaters every 88 um east and west along both bands and down the
@@ -440,8 +440,11 @@ such buffers behind once setup repair and routing have lengthened the
 paths: on T27's route the worst path ran through five of them with 449 ps
 of hold slack at FF, and HB cells cost far more on a routed wire than on
 the placement estimate. The resizer's own buffer removal declines them
-(RSZ-0097). A hold cell that takes over the loads of a removed buffer
-becomes a ``BUFx4f``. A hold buffer that stays keeps only the loads whose
+(RSZ-0097). A hold cell whose loads change when a buffer behind it is removed
+becomes a ``BUFx4f``. The loads are compared by name, not by count: on T33
+an ``HB2xp67`` whose one load, the next hold buffer, was removed kept one
+load, the gate 116 um away, and drove it with 646 ps of slew on the worst
+final path. A hold buffer that stays keeps only the loads whose
 worst hold path needs its delay, and the others move to its input net: on
 T30 an ``HB2xp67`` that one hold path needed drove eight loads on the worst
 path.
@@ -476,6 +479,12 @@ no untouched cell, because a new session routes every net on its guides
 over the wires that it finds. Routing runs in a session of its own, since
 with the SPEF still loaded the process grew past 27 GB and was killed for
 memory.
+
+``eco2_repair`` and ``eco2`` then run the same two steps once more on the
+routed result of the first round, with its own extraction. The three reset
+hold buffers go in only in the first round. The second round sees the nets
+that the first one changed with their real wires, which the first round
+could only estimate.
 
 A new or split net has no extracted parasitics during the repair, so its
 figures are estimates, and the final stage's extraction gives the figures

@@ -1,7 +1,10 @@
 # Top detailed routing after the timing repair
 
 source flow/bhangra_vnm/setup.tcl
-read_stage eco_repair
+if {![info exists route_name]} {
+    set route_name eco
+}
+read_stage ${route_name}_repair
 
 # Take the wires off every signal net and route the whole top again on the
 # repaired global routes. With the old wires kept on the nets that the repair
@@ -20,8 +23,8 @@ foreach net [[ord::get_db_block] getNets] {
 puts "flow: took the wires off $cleared nets"
 
 detailed_route \
-    -output_drc $build_dir/eco_drc.rpt \
-    -output_maze $build_dir/eco_maze.log \
+    -output_drc $build_dir/${route_name}_drc.rpt \
+    -output_maze $build_dir/${route_name}_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
 
@@ -31,4 +34,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-write_stage eco
+write_stage $route_name

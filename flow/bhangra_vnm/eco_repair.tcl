@@ -11,7 +11,13 @@ read_liberty -corner fast ${block_libs}_FF.lib
 set fast_libs [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
 define_scene fast -mode default -liberty $fast_libs
 
-read_stage droute
+# Repair the detailed route, and in a second round the first repair's route
+if {![info exists repair_round]} {
+    set repair_round 1
+}
+set repair_input [expr {$repair_round == 1 ? "droute" : "eco"}]
+set repair_name [expr {$repair_round == 1 ? "eco" : "eco2"}]
+read_stage $repair_input
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -21,12 +27,12 @@ read_sdc $func_sdc
 # stops the repair with EST-0104.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
+write_spef $build_dir/${repair_name}_routed.spef
 foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/eco_routed.spef
+    read_spef -corner $scene $build_dir/${repair_name}_routed.spef
 }
-set summary [open $build_dir/eco_timing.txt w]
-report_corners eco_routed $summary
+set summary [open $build_dir/${repair_name}_timing.txt w]
+report_corners ${repair_name}_routed $summary
 
 # Note each cell's master and place and each net's pins, to find the cells
 # and nets that the repair touches
@@ -63,7 +69,7 @@ proc hold_cell_loads {block} {
     set loads {}
     foreach inst [$block getInsts] {
         if {[string match HB* [[$inst getMaster] getName]]} {
-            dict set loads [$inst getName] [llength [[[$inst findITerm Y] getNet] getITerms]]
+            dict set loads [$inst getName] [net_pins [[$inst findITerm Y] getNet]]
         }
     }
     return $loads
@@ -75,9 +81,12 @@ puts "flow: $removed of $found hold buffers on setup paths within 150 ps taken o
 # Give each hold cell that took over a removed buffer's loads a buffer's
 # drive. On T25's route an HB2xp67 was left with 11 loads and 1.2 ns of
 # slew, which the repair did not see, since the moved loads had no wire.
+# Compare the loads themselves: on T33 an HB2xp67 whose one load, a hold
+# buffer beside it, was taken off then drove the next gate 116 um away with
+# 646 ps of slew, on the worst final path (-139.4 ps).
 set swapped 0
-dict for {name count} [hold_cell_loads $block] {
-    if {$count > [dict get $hold_loads $name]} {
+dict for {name loads} [hold_cell_loads $block] {
+    if {$loads ne [dict get $hold_loads $name]} {
         [$block findInst $name] swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
         incr swapped
     }
@@ -157,7 +166,7 @@ foreach level [lsort -integer [dict keys $tree_nets]] {
         if {![llength $across]} {
             continue
         }
-        set name scan_en_split_$split
+        set name scan_en_split_${repair_name}_$split
         set buffer [odb::dbInst_create $block $buffer_master $name]
         set split_net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $split_net
@@ -269,7 +278,7 @@ foreach pin $hold_misses {
             break
         }
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
-            -buffer_name hold_pad_${padded}_$stage -net_name hold_pad_net_${padded}_$stage
+            -buffer_name hold_pad_${repair_name}_${padded}_$stage -net_name hold_pad_net_${repair_name}_${padded}_$stage
         incr stage
         incr pads
     }
@@ -281,9 +290,9 @@ puts "flow: $pads pads at $padded hold endpoints, [llength $declined] declined f
 foreach name $declined {
     puts "flow: hold pad declined at $name"
 }
-report_corners eco_repaired $summary
+report_corners ${repair_name}_repaired $summary
 close $summary
-sta::redirect_file_append_begin $build_dir/eco_timing.txt
+sta::redirect_file_append_begin $build_dir/${repair_name}_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -scenes slow -fields {capacitance slew fanout}
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
@@ -295,17 +304,19 @@ puts "flow: max slew violations [sta::max_slew_violation_count]"
 # shift mode the port's hold is timed against the first stage's late clock
 # branch, and T16 missed it by 87.9 ps at SS and 50.7 ps at FF. The func
 # mode bounds only the wire's maximum delay, so its hold repair never sees
-# the path. Each HB4xp67 adds about 52 ps at SS and 29 ps at FF.
-set reset_capture [get_pins u_core_reset_sync.stage1*/D]
-set micron [$block getDbUnitsPerMicron]
-set location [lmap coordinate [[$block findInst [get_name [get_cells -of_objects $reset_capture]]] getLocation] {
-    expr {double($coordinate) / $micron}
-}]
-foreach stage {0 1 2} {
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_capture -location $location \
-        -buffer_name reset_hold_$stage -net_name reset_hold_net_$stage
+# the path. Each HB4xp67 adds about 52 ps at SS and 29 ps at FF. The
+# second round finds them in place.
+if {$repair_round == 1} {
+    set reset_capture [get_pins u_core_reset_sync.stage1*/D]
+    set location [lmap coordinate [[$block findInst [get_name [get_cells -of_objects $reset_capture]]] getLocation] {
+        expr {double($coordinate) / $micron}
+    }]
+    foreach stage {0 1 2} {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_capture -location $location \
+            -buffer_name reset_hold_$stage -net_name reset_hold_net_$stage
+    }
+    puts "flow: three hold buffers ahead of [get_full_name $reset_capture]"
 }
-puts "flow: three hold buffers ahead of [get_full_name $reset_capture]"
 
 # Lock the cells that the repair left alone, so that legalizing moves only
 # new and resized cells
@@ -358,4 +369,4 @@ puts "flow: $changed_cells cells changed, [dict size $changed_nets] nets to rout
 # a session of its own: with the extracted parasitics still loaded, detailed
 # routing grew past 27 GB
 global_route -end_incremental -resistance_aware
-write_stage eco_repair
+write_stage ${repair_name}_repair
