@@ -474,12 +474,13 @@ while it ran.
      - d4b23d0 with scripts of e2016a0
    * - `T33 <T33-result-registers-in-column.rst>`_
      - bhangra_vnm
-     - final, GDS (no sign-off run yet)
+     - final, GDS, whole sign-off run
      - +8.29 placed; +7.2 after the tree; -22.9 on the global routes;
        -176.5 routed; +10.8 estimated after the routed repair; -139.4 final
-     - 0; 0; -0.26 ns; -1.49 ns final
+       and sign-off
+     - 0; 0; -0.26 ns; -1.49 ns final and sign-off
      - +11.2 (SS), +8.3 (FF) after the tree; -5.4 (SS), +4.9 (FF) on the
-       global routes; +21.8 (SS) final stage
+       global routes; +21.8 (SS) final stage; +1.5 (FF, shift), +4.7 (TT, shift) sign-off
      - 0
      - 0 (router, eco route)
      - 60,902 cells, 68.35% placed; 75,257, 68.99% after global routing

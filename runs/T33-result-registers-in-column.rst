@@ -108,14 +108,79 @@ starts at ``rx_upd_rsp_valid[0]`` and ends at the engine's
      - 616, 3
      - 507, 5
 
-Not run
--------
+Sign-off run
+------------
 
-The session ended before a sign-off run or the project's own checks, so the hold figures at FF
-and TT, the flat timing and the layout check of T33 are not known. The hold
-pads behind partition outputs (1,365 cells) are more than the few dozen
-that the 58 sign-off misses of T30 called for, because the search took
-every path through a partition output within 30 ps.
+The whole run (``signoff run signoff/bhangra_vnm.toml -j 6 --record``, from
+the checkout of commit 6d494f7 on T33's final database, 1 hour 49 minutes)
+ended::
+
+    SIGNOFF OPEN bhangra_vnm (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``clocks``, ``drc``, ``lvs``, ``ir`` and the rest pass. Hold passes in both
+modes at every corner, where T30 missed it by 11.3 ps at FF. Setup misses at
+SS in func only::
+
+    fail setup/func/SS: -0.13937 ns (at least 0), rx_upd_rsp_valid[0]$_SDFF_PN0_/QN to u_control.u_update_engine.way0_data[41]$_DFFE_PP_/D; 50 of 27476 endpoints miss, by 1.486 ns in all
+    fail slew/func/SS: 507 pins over; worst u_rx_request_xbar.gen_side[1].update_data_repeat[39]$_DFF_P_/D 0.7491 ns (at most 0.32)
+    fail capacitance/func/SS: 5 pins over; worst hold16502/Y 34.27 fF (at most 23.04), hold16496/Y 34.03 fF (at most 23.04)
+
+.. list-table:: Worst slack of the sign-off run on T33 (ps)
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - -139.4
+     - +63.5
+     - +151.6
+     - +21.8
+     - +11.2
+     - +1.7
+   * - shift
+     - +650.8
+     - +733.1
+     - +776.7
+     - +15.2
+     - +4.7
+     - +1.5
+
+Slew misses 507 pins at SS, 257 at TT and 254 at FF, capacitance 5 at each
+corner.
+
+The project's checks on the same database, from the same checkout:
+
+.. list-table:: Project checks on T33
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout (``make check-layout-top``)
+     - all passed, 69,899 cells, SLVT 11.28%, channels 4.16 to 4.21 um,
+       strip 6.63 : 1, no ``fakeram_256x128``
+   * - flat timing, func
+     - fails at SS, -139.4 ps (through a partition pin -67.8 ps, from
+       ``part_rx_lk0_key[10]`` into ``u_part7/u_rx_bank.arrival0[18]``); hold
+       at FF passes, +1.7 ps inside ``u_part4``, +7.6 ps through a partition
+       pin
+   * - flat timing, shift
+     - passes, setup +650.8 ps at SS, hold +1.7 ps at FF
+   * - scan shift (``make scan-shift-top``)
+     - PASS, 17 chains hold all 43,292 scan flops
+   * - four-state (``make four-state-top``)
+     - PASS, 10 outputs known after reset, 12 lookup checks
+
+The worst path's hold cell, ``hold16502``, had driven the next hold buffer
+beside it until the routed repair removed that buffer. The repair's check
+counted the cell's loads, which stayed at one, so the ``HB2xp67`` was left
+driving ``_55443_`` 116 um away (34.3 fF, 646 ps of slew, 309 ps of delay).
+Commit ce653fa compares the loads by name, and adds a second routed repair
+on the first one's route (run T34).
 
 Next
 ----
