@@ -494,7 +494,10 @@ new buffers got their drive, it estimated -61.9 ps and the final stage read
 -428.2 ps (TNS -6.24 ns, against -257.6 ns on T25). On T30 it estimated
 +10.0 ps and the final stage read -167.9 ps (TNS -32.8 ns): a hold cell left
 driving eight loads, and the reorder buffers' entry writes, which lose
-about 80 ps to the 5% derate on clock paths that share only the root. The routed repair is
+about 80 ps to the 5% derate on clock paths that share only the root. On
+T33 the first round estimated +10.8 ps and the final stage read -139.4 ps,
+and on T34 the second round estimated -9.7 ps and the final stage read
+-125.4 ps (TNS -0.82 ns, 38 endpoints). The routed repair is
 therefore still the open part of the top's flow.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.

@@ -485,3 +485,17 @@ while it ran.
      - 0 (router, eco route)
      - 60,902 cells, 68.35% placed; 75,257, 68.99% after global routing
      - d4b23d0 with scripts of 88e1688
+   * - `T34 <T34-second-routed-repair.rst>`_
+     - bhangra_vnm
+     - final, GDS, whole sign-off run (T33's eco route through a second
+       routed repair and eco route)
+     - -139.4 before the second repair; -9.7 estimated after it; -125.4
+       final and sign-off
+     - -1.49 ns before; -0.82 ns final and sign-off
+     - +21.8 (SS) before; +21.95 (SS) final stage; +1.0 (FF, shift), +2.0
+       (TT, shift) sign-off
+     - 0
+     - 0 (second eco route)
+     - 70,033 cells (layout check), SLVT 11.28%; 225 cells changed by the
+       second repair
+     - d4b23d0; first round 88e1688, second round ce653fa

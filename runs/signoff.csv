@@ -2,19 +2,19 @@ name,figure,value
 bhangra_vnm,bench_latency_cycles,12
 bhangra_vnm,bench_rx_rate_x1000,2000
 bhangra_vnm,bench_tx_rate_x1000,2000
-bhangra_vnm,cell_area_um2,12141.8
+bhangra_vnm,cell_area_um2,12169.2
 bhangra_vnm,core_area_um2,216452
 bhangra_vnm,die_area_um2,219445
 bhangra_vnm,excepted_endpoints,576
 bhangra_vnm,exceptions,21
-bhangra_vnm,hold_slack_ns,0.001451
+bhangra_vnm,hold_slack_ns,0.000987
 bhangra_vnm,max_delays_ns,0.909
 bhangra_vnm,period_ns,0.909
-bhangra_vnm,power_mw,373.174
-bhangra_vnm,setup_slack_ns,-0.139374
+bhangra_vnm,power_mw,373.206
+bhangra_vnm,setup_slack_ns,-0.125435
 bhangra_vnm,synth_cells,47215
 bhangra_vnm,timed_endpoints,55514
-bhangra_vnm,wire_length_um,1.74888e+06
+bhangra_vnm,wire_length_um,1.74891e+06
 vnm_partition,bench_cycles,4000
 vnm_partition,bench_workload_end_ns,10790
 vnm_partition,bench_workload_start_ns,7150
