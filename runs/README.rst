@@ -499,3 +499,15 @@ while it ran.
      - 70,033 cells (layout check), SLVT 11.28%; 225 cells changed by the
        second repair
      - d4b23d0; first round 88e1688, second round ce653fa
+   * - `T35 <T35-third-repair-probe.rst>`_
+     - bhangra_vnm
+     - final (probe in a scratch build folder: a third routed repair with
+       buffering, on T34's route; no GDS, no sign-off run)
+     - -125.4 before; +9.6 estimated; -133.0 final
+     - -0.82 ns before; -0.80 ns final
+     - +23.19 (SS) final stage
+     - 0
+     - 0 (eco route)
+     - 84 cells changed by the repair
+     - d4b23d0; scripts of ce653fa with buffering allowed in the setup
+       repair (not kept)
