@@ -105,7 +105,9 @@ run repeats exactly.
   derate weighs on about 800 ps of clock path at each end.
 - The routed repair's estimates miss the route that follows it. T34's
   second repair estimated -9.7 ps and the final stage read -125.4 ps. The
-  eco route takes the wires off every net, so any path can change.
+  eco route takes the wires off every net, so any path can change. A third
+  round (probe T35) estimated +9.6 ps and read -133.0 ps, so more rounds do
+  not converge, and the remaining misses call for a placement change.
 - `electrical`: 308 slew misses at SS on T34's final database, on the RX
   request crossbar's update repeaters, whose data wires cross the partition
   row from the north band, where no buffer can stand.
