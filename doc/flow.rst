@@ -108,7 +108,13 @@ and all their loads are in the column, so the wire-length placer is free to
 leave them anywhere between the two. Left near their partitions (run T30),
 the reorder buffers' entry writes behind them carried up to 350 um of wire,
 and their clock came from a band tap, which shares only the root with the
-column's taps. The top then legalizes and runs
+column's taps. The error logs, which merge the result registers of one
+way, follow them to the same edge, each with the gate ahead of its D, and
+the update engine's response registers move to the centre of their loads
+in the column. Before repair, every net that leaves the column for loads
+in both bands gets a buffer in each band at the driver's x, so that its
+crossing runs down the column and not over a partition, where no repeater
+can stand (run T36, not yet routed to its end). The top then legalizes and runs
 ``repair_timing`` for setup at SS. Until global routing, the top prices
 its signal wires as M4, because its long nets run along the bands on M4 and
 M6 (M7 is the only layer over a partition) and the platform's average wire

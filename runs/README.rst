@@ -511,3 +511,18 @@ while it ran.
      - 84 cells changed by the repair
      - d4b23d0; scripts of ce653fa with buffering allowed in the setup
        repair (not kept)
+   * - `T36 <T36-column-moves-and-band-split.rst>`_
+     - bhangra_vnm
+     - eco route unfinished at 3,282 violations when the session ended (error
+       logs and engine registers moved into the column, update requests
+       split by band)
+     - +6.90 placed; -0.8 after the tree; -87.0 on the global routes;
+       -425.8 routed; -24.2 estimated after the routed repair
+     - 0; -0.8 ps; -0.20 ns; -12.22 ns routed
+     - +1.6 (SS), +3.7 (FF) on the global routes; +18.7 (SS), +5.3 (FF)
+       estimated after the routed repair
+     - 0
+     - 0 (router); eco route not finished
+     - 61,975 cells, 68.41% placed; 75,990, 69.03% after global routing;
+       1,697 cells changed by the routed repair
+     - d4b23d0 with scripts of 2076c79

@@ -108,6 +108,13 @@ run repeats exactly.
   eco route takes the wires off every net, so any path can change. A third
   round (probe T35) estimated +9.6 ps and read -133.0 ps, so more rounds do
   not converge, and the remaining misses call for a placement change.
+- Run T36 made that change (commit 2076c79): the error logs and the update
+  engine's response registers are placed in the column, and nets that
+  leave the column for both bands get a buffer in each band. Its routed
+  repair estimated -24.2 ps (T33: +10.8 ps), and its eco route had not
+  finished when the session ended, so it has no final database, GDS or
+  sign-off run. The committed placement script is T36's, so a make run
+  from placement differs from T34, which stays the latest final database.
 - `electrical`: 308 slew misses at SS on T34's final database, on the RX
   request crossbar's update repeaters, whose data wires cross the partition
   row from the north band, where no buffer can stand.
