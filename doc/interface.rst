@@ -10,7 +10,9 @@ Clocks and resets
 -----------------
 
 The core logic runs on ``clk`` (909 ps, rising edge). The APB slave runs on
-``apb_pclk`` (10 ns), which is asynchronous to ``clk``. Each domain has its
+``apb_pclk`` (10 ns), which is asynchronous to ``clk``. ``apb_pclk`` may have
+any period of 4 ns or more, and the bounds in ``apb_pclk`` cycles hold across
+that range. Each domain has its
 own active-low reset, and each reset passes a two-flop synchronizer in its own
 domain. When ``test_mode`` is 1 the synchronizers are bypassed, so that a tester
 controls the reset directly. In functional operation ``test_mode`` and
@@ -27,9 +29,9 @@ controls the reset directly. In functional operation ``test_mode`` and
      - Empties every pipeline, queue and reorder buffer, empties both stashes,
        returns seeds, control, injection, counters, error log and command
        result to their reset values, and then clears all 256 words of every
-       macro. No lookup port is ready until the clear has ended, about 270
-       cycles after ``rst_n`` rises. A command in flight is abandoned, and its
-       APB transfer completes with ``pslverr``.
+       macro. No lookup port is ready until the clear has ended, at most
+       280 cycles after ``rst_n`` rises. A command in flight is abandoned, and
+       its APB transfer completes with ``pslverr``.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Clears the APB domain alone (the staging registers ``KEY`` and
@@ -151,8 +153,9 @@ Requests
 
 A port accepts one request per cycle when it is not stalled. ``req_ready`` is
 0 during a core reset and until the clear that follows it has ended. It falls
-when the reorder buffer of the port is full or a bank queue has no credit, and
-a request that is offered in the cycle after ``ready`` falls is still taken.
+when the reorder buffer of the port is full or a bank queue has no credit.
+``req_ready`` falls one cycle after its cause, and the input buffer holds the
+request accepted in that cycle. No request is taken while ``req_ready`` is 0.
 The request fields must be stable while ``req_valid`` is 1 and ``req_ready``
 is 0, as usual for a valid/ready channel.
 
@@ -286,7 +289,8 @@ are:
    * - insert of another key that moves *K* (a kick)
      - always a hit with *K*'s value
    * - background placement of *K* out of the stash
-     - always a hit with *K*'s value
+     - always a hit with *K*'s value, unless an armed injection makes its
+       write uncorrectable, and then *K* is lost
    * - table clear or seed write
      - either the old entry or a miss
    * - anything else
@@ -310,8 +314,9 @@ ends in a bounded time, whatever the lookup ports' consumers do: at most 200
 ``apb_pclk`` cycles for an insert with the full kick chain, and fewer for
 everything else.
 
-While the core is in reset or clearing (``STATUS.core_ready`` is 0), an access
-to a core register completes at once with ``pslverr`` and has no effect. An
+An access to a core register that starts while ``STATUS.core_ready`` reads 0
+completes in its access phase's first cycle with ``pslverr`` and has no
+effect. An
 address that is not in the map completes at once with ``pslverr``. A write to
 a read-only register completes with ``pslverr`` and has no effect.
 
@@ -358,9 +363,9 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
      - core
      - none
      - writing starts a table command: bits 2:0 op (1 insert, 2 delete,
-       3 search, 4 clear), bit 8 table (0 TX, 1 RX). Other op values
-       complete with ``pslverr`` and no effect. Reads complete with
-       ``pslverr``.
+       3 search, 4 clear), bit 8 table (0 TX, 1 RX). Other bits are
+       ignored. Other op values complete with ``pslverr`` and no effect.
+       Reads complete with ``pslverr``.
    * - ``0x01C``
      - ``CMD_RESULT``
      - RO
@@ -410,7 +415,8 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
      - 0
      - bit 0 ``enable0``, bits 6:1 ``position0``, bit 8 ``enable1``, bits
        14:9 ``position1``, bit 16 table (0 TX, 1 RX), bit 31 ``armed``.
-       While armed, the next write of one slot of that table has codeword
+       While armed, the next write of one slot of that table, whether a
+       command or a background retry makes it, has codeword
        bit ``position0`` flipped if ``enable0`` and bit ``position1`` flipped
        if ``enable1`` (one position named twice flips nothing). ``armed``
        then reads 0. A table clear is not a write of
@@ -426,8 +432,11 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
      - RW
      - core
      - 0
-     - the first uncorrectable error seen by a lookup since the last clear of
-       this register: bit 31 valid, bit 16 table, bits 14:12 bank, bits 9:2
+     - the first lookup bank result with an uncorrectable error to reach
+       the top since the last clear. Of results that arrive in one cycle,
+       TX comes before RX, way 0 before way 1, then the lower bank. Without
+       bank contention both results of a lookup arrive together, so way 0's
+       is logged. Bit 31 valid, bit 16 table, bits 14:12 bank, bits 9:2
        bucket, bits 1:0 slot. Any write clears it.
    * - ``0x050``
      - ``TX_LOOKUPS``
@@ -468,6 +477,9 @@ command that was already in the core has ended (``STATUS.busy`` is 0).
      - any write clears the eight counters, and a read completes with
        ``pslverr``
 
+Bits that the map does not name read 0 and ignore writes, except in ``KEY``
+and ``VALUE``, which hold all 32 bits.
+
 The counters are 32 bits wide and stop at ``0xFFFFFFFF``. A lookup is counted
 when its response leaves the port. A corrected bucket read is counted when its
 bank result arrives at the top, and once for each read-modify-write answer of
@@ -475,13 +487,15 @@ a command that has ``corrected`` set.
 
 ``CMD_RESULT`` has these fields: bits 3:0 status, bit 4 ``in_stash`` (the key
 of the last insert or search is in the stash), bits 9:8 ``way``, bits 11:10
-``slot``, bits 19:12 ``bucket``, bits 23:20 ``kicks`` (number of entries
-moved by the last insert, held at 15 for a chain of 16), bits 31:24 ``sequence`` (counts completed table
-commands, seed writes and ``CTRL`` writes, modulo 256). Status values: 1
-inserted, 2 replaced, 3 deleted, 4 not found, 5 full, 6 found, 7 cleared. The
-``way``, ``slot`` and ``bucket`` fields are 0 when the key is not readable in
-a bucket after the command, for example when the injection made its write
-uncorrectable.
+``slot``, bits 19:12 ``bucket``, bits 23:20 ``kicks`` (entries moved by the
+command, 0 for every command but an insert, held at 15 for a chain of 16),
+bits 31:24 ``sequence`` (counts completed table commands, seed writes and
+``CTRL`` writes, modulo 256). Status values: 1 inserted, 2 replaced, 3
+deleted, 4 not found, 5 full, 6 found, 7 cleared. After an insert or a
+search, the ``way``, ``slot`` and ``bucket`` fields are 0 when the key is not
+readable in a bucket, for example when the injection made its write
+uncorrectable. A delete reports the slot that it cleared, and 0 when it found
+the key in the stash or not at all.
 
 Table commands
 ~~~~~~~~~~~~~~
@@ -516,10 +530,10 @@ the stash).
 command (status deleted), or finds nothing (status not found). After each
 delete the engine retries every stash resident of that table once: a resident
 whose way 0 or way 1 bucket has a free slot is written there and then released
-from the stash. Retries never kick. The pass runs after the delete's APB
-transfer has completed, so you can see its outcome in ``STASH_COUNT`` a
-little later (within 1,000 ``clk`` cycles when no other command overtakes
-it).
+from the stash. Retries never kick. The pass starts when the delete has ended
+in the core, which can be before its APB transfer completes. Its outcome shows
+in ``STASH_COUNT`` within 1,000 ``clk`` cycles when no other command overtakes
+it.
 
 **Search** of key *K* reports where *K* is and puts its value in
 ``SEARCH_VALUE`` (status found or not found).
@@ -686,7 +700,7 @@ answers every request within 300 cycles (a clear) or 12 cycles (other ops).
 The answer to a read-modify-write describes the bucket as it was read,
 before the write: ``found``, ``free``, ``data``, ``data_error`` and
 ``corrected`` alike. ``done`` is 0 for a find. A clear reads no slot and
-answers with ``done`` 1 and ``data_error`` and ``corrected`` 0. Every answer
+answers with ``done`` 1 and every other field 0. Every answer
 and every result is a one-cycle pulse of its ``valid``. A slot is good when it
 holds no uncorrectable error, so a slot with a corrected single-bit error is
 good, and a flipped check bit counts as a corrected error.
@@ -696,6 +710,7 @@ a lookup follows its read at once, so a lookup that is read at edge *g* has its
 credit pulse after edge *g* and its result after edge *g* + 3. The partition's
 ``rst_n`` must stay low for at least 8 cycles, as the core reset does, and a
 lookup may be captured from the second edge that samples ``rst_n`` high.
+A reset that cuts a read-modify-write may or may not have written its slot.
 
 A lookup compares its key with the four slots after correction. A slot hits
 when it is valid, good and its key equals the lookup's key. If several slots

@@ -99,8 +99,11 @@ as listed, and the testbench depends on them.
    * - Seed and ``CTRL`` writes
      - They advance ``sequence`` and leave the other ``CMD_RESULT`` fields.
    * - ``ERROR_LOG``
-     - When both bank results of one lookup carry an error, the way 0 error
-       is logged.
+     - The first lookup bank result with an uncorrectable error to reach the
+       top since the last clear is logged. Of results that arrive in one
+       cycle, TX comes before RX, way 0 before way 1, then the lower bank.
+       Without bank contention both results of a lookup arrive together, so
+       way 0's is logged.
    * - Unused key and value bits
      - Bits 31:24 of ``KEY`` for RX and of ``VALUE`` for TX are ignored.
    * - Corrected counters

@@ -185,7 +185,7 @@ register and the inverted synchronized reset.
 A core reset empties the pipelines, the reorder buffers and both stashes,
 returns the registers to their reset values, and then clears all 256 words of
 every macro through the read-modify-write units of all 16 banks at once. The
-lookup ports are not ready for about 270 cycles after the reset ends. An APB
+lookup ports are not ready for up to 280 cycles after the reset ends. An APB
 reset alone clears only the APB domain, and lookups continue. The interface
 document gives the minimum length of each reset and its effect on a command in
 flight.
