@@ -369,8 +369,8 @@ Top clock tree and routing
 --------------------------
 
 ``make top-final`` takes the placed top through ``cts``, ``groute``,
-``droute``, ``eco_repair``, ``eco``, ``eco2_repair``, ``eco2``, ``eco2_extract``,
-``eco3_repair``, ``eco3`` and ``final`` in ``flow/bhangra_vnm/`` and
+``droute``, ``eco_repair``, ``eco``, ``eco2_repair``, ``eco2`` and ``final``
+in ``flow/bhangra_vnm/`` and
 streams its GDS with the partition's layout merged in. The clock stage builds the tree of the plan by
 hand: a root buffer in the north band above the center column, trunks of
 ``BUFx12`` repeaters every 88 um east and west along both bands and down the
@@ -491,34 +491,6 @@ routed result of the first round, with its own extraction. The three reset
 hold buffers go in only in the first round. The second round sees the nets
 that the first one changed with their real wires, which the first round
 could only estimate.
-
-``eco3_repair`` is an ECO on the second round's route, timed by that
-route's own extraction (``eco2_extract`` writes it, and leaves the
-database as it is). It makes two kinds of change, both found by query:
-
-- A net that a band drives across the partition row outside the column,
-  with more than 290 ps of slew at a load in the other band, is served from
-  the column instead. Its buffers are followed back to the first driver in
-  the column, whose net feeds a new ``BUFx12f`` in the far band at that
-  driver's x, with a ``BUFx12f`` every 100 um along the band toward the
-  loads. A net with no driver in the column is fed the same way from its
-  own driver. Over a partition no repeater can stand, and these crossings
-  carried T34's slew misses.
-- A register that misses setup, where the paths that it launches have
-  at least 60 ps to spare beyond the change, gets ``BUFx2`` cells on its
-  clock pin, one at a time, until its data input meets setup with 15 ps,
-  while that input keeps 10 ps of hold at FF. Its scan input then gets
-  ``BUFx2`` pads until it keeps 10 ps of hold too, since that path has the
-  shift period to spare. This is useful skew: the capture edge of an error
-  log or of the engine's victim data moves later by up to about 100 ps, and
-  what those registers launch has hundreds of ps of slack.
-
-Every cell the ECO left alone is locked while the new ones are legalized,
-and the changed nets get incremental global routes. ``eco3`` then routes
-the whole top again in detail, as ``eco`` does. Routing only the changed
-nets, with every other wire kept, was tried first: the router stopped with
-DRT-1231 (no access point) at a scan enable pin 500 um from any change,
-with and without a pin access step of its own.
 
 A new or split net has no extracted parasitics during the repair, so its
 figures are estimates, and the final stage's extraction gives the figures

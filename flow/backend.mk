@@ -72,18 +72,11 @@ $(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
 $(TOP)/eco2_repair.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/eco2_repair.tcl flow/bhangra_vnm/eco_repair.tcl \
   flow/common/hold_buffers.tcl
 $(TOP)/eco2.stamp: $(TOP)/eco2_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco2.tcl flow/bhangra_vnm/eco.tcl
-$(TOP)/eco2_extract.stamp: $(TOP)/eco2.odb $(TOP_SETUP) flow/bhangra_vnm/eco2_extract.tcl
-$(TOP)/eco3_repair.stamp: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_BACKEND) flow/bhangra_vnm/eco3_repair.tcl
-$(TOP)/eco3.stamp: $(TOP)/eco3_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco3.tcl flow/bhangra_vnm/eco.tcl
-$(TOP)/final.stamp: $(TOP)/eco3.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
-
-$(TOP)/eco2.spef: $(TOP)/eco2_extract.stamp
-	$(call openroad_stage,bhangra_vnm,eco2_extract)
+$(TOP)/final.stamp: $(TOP)/eco2.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 
 $(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/eco.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/eco2.odb: private override THREADS := $(ROUTE_THREADS)
-$(TOP)/eco3.odb: private override THREADS := $(ROUTE_THREADS)
 
 # Draw the routed top
 $(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl
@@ -104,3 +97,4 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(PARTITION)/final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/gds.log
 	scripts/check_no_256x128.sh $@
 	@echo "flow: bhangra_vnm gds finished $$(date +%T)"
+

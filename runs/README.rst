@@ -526,3 +526,14 @@ while it ran.
      - 61,975 cells, 68.41% placed; 75,990, 69.03% after global routing;
        1,697 cells changed by the routed repair
      - d4b23d0 with scripts of 2076c79
+   * - `T37 <T37-routed-eco.rst>`_
+     - bhangra_vnm
+     - eco route stopped in its third pass by the end of the session (band
+       feeds and later clocks on T34's second eco route)
+     - -125.4 before; -4.8 estimated after the ECO
+     - not reported
+     - +7.0 (SS), -30.1 (FF) estimated after the ECO, before routing
+     - 0
+     - 14,656 router violations after the second pass
+     - 695 cells changed, 571 band buffers, 94 clock buffers
+     - d4b23d0 with scripts of 8f73545
