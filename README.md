@@ -113,8 +113,11 @@ run repeats exactly.
   leave the column for both bands get a buffer in each band. Its routed
   repair estimated -24.2 ps (T33: +10.8 ps), and its eco route had not
   finished when the session ended, so it has no final database, GDS or
-  sign-off run. The committed placement script is T36's, so a make run
-  from placement differs from T34, which stays the latest final database.
+  sign-off run. The placement script is T34's again since commit 8f73545.
+- Run T37, an ECO on T34's second eco route (band feeds and later clocks
+  for the registers that miss setup), was stopped in its eco route and has
+  no result. Its scripts are kept in `flow/retired/` outside the make flow
+  and run from a checkout of commit 8f73545.
 - `electrical`: 308 slew misses at SS on T34's final database, on the RX
   request crossbar's update repeaters, whose data wires cross the partition
   row from the north band, where no buffer can stand.
