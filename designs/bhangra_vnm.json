@@ -17,8 +17,9 @@
     "plusargs": ["+test=lookup +apb_phase_ps=137", "+test=same_key +apb_phase_ps=4611",
                  "+test=update +apb_phase_ps=2263", "+test=relocation +apb_phase_ps=8871",
                  "+test=errors +apb_phase_ps=6042", "+test=resets +apb_phase_ps=5505",
-                 "+test=resets +sweep=1 +apb_phase_ps=7150", "+test=apb +apb_phase_ps=3333",
-                 "+test=workload +apb_phase_ps=777", "+test=latency +apb_phase_ps=9919"]
+                 "+test=resets +sweep=1 +apb_phase_ps=7150", "+test=reset_read +apb_phase_ps=1848",
+                 "+test=apb +apb_phase_ps=3333", "+test=workload +apb_phase_ps=777",
+                 "+test=latency +apb_phase_ps=9919"]
   },
   "spec": "doc/interface.rst",
   "model": null,

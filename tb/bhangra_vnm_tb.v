@@ -3856,6 +3856,125 @@ module bhangra_vnm_tb;
         end
     endtask
 
+    // Reads of SEED_TX0 cut by a core reset
+    localparam [31:0] CUT_SEED = 32'h44058D62;
+
+    integer read_longest;
+    integer cut_longest;
+    integer cut_refused;
+    integer cut_kept;
+    integer cut_lost;
+    integer cut_clean;
+
+    // Nearest whole clk cycles from a setup edge to the end of the last transfer
+    function integer cycles_to_end;
+        input realtime setup_edge;
+        begin
+            cycles_to_end = $rtoi((apb_end_time - setup_edge) * 1000.0 / (clk_high_ps + clk_low_ps) + 0.5);
+        end
+    endfunction
+
+    // One read cut at one offset
+    task reset_read_offset;
+        input integer offset;
+        integer started;
+        integer length;
+        realtime setup_edge;
+        realtime fall_time;
+        real fall_cycles;
+        begin
+            // Load the seed and read it back
+            read_expect(REG_STATUS, 32'h1, 32'h1);
+            seed_write(0, 0, CUT_SEED);
+            read_expect(REG_SEED, CUT_SEED, 32'hFFFFFFFF);
+
+            // Measure the undisturbed read. The master drives the setup phase
+            // half an apb_pclk period ahead of its rising edge.
+            length = cycles_to_end(apb_start_time + 5.0);
+            if (length > read_longest)
+                read_longest = length;
+
+            // Read the seed and drop rst_n in clk cycle offset after the setup edge
+            started = apb_started;
+            fork
+                apb_transfer(1'b0, REG_SEED, 32'h0);
+                begin
+                    wait (apb_started > started);
+                    @(posedge apb_pclk);
+                    setup_edge = $realtime;
+                    repeat (offset - 1) @(posedge clk);
+                    core_reset_pulse(8);
+                    fall_time = $realtime - 8 * (clk_high_ps + clk_low_ps) / 1000.0;
+                end
+            join
+            length = cycles_to_end(setup_edge);
+            if (length > cut_longest)
+                cut_longest = length;
+            fall_cycles = (fall_time - setup_edge) * 1000.0 / (clk_high_ps + clk_low_ps);
+
+            // Sort the outcome
+            if (apb_aborted) begin
+                $display("ERROR %0t: read of SEED_TX0 cut at offset %0d did not complete", $time, offset);
+                note_error;
+            end else if (apb_error) begin
+                cut_refused = cut_refused + 1;
+            end else if (apb_read_data == CUT_SEED) begin
+                cut_kept = cut_kept + 1;
+                if (apb_end_time < fall_time)
+                    cut_clean = cut_clean + 1;
+            end else begin
+                cut_lost = cut_lost + 1;
+                $display("ERROR %0t: read of SEED_TX0 cut at offset %0d ended with pslverr 0 and prdata %h, expected %h",
+                         $time, offset, apb_read_data, CUT_SEED);
+                note_error;
+            end
+            $display("%0t: %0s: offset %0d: rst_n fell %0.1f cycles after the setup edge, transfer of %0d cycles ended with pslverr %b prdata %h",
+                     $time, test_name, offset, fall_cycles, length, apb_error, apb_read_data);
+
+            // Wait for the clear and check the reset seed
+            repeat (4) @(posedge clk);
+            wait_core_ready;
+            read_expect(REG_SEED, SEED_RESET, 32'hFFFFFFFF);
+        end
+    endtask
+
+    task test_reset_read;
+        integer offset;
+        begin
+            phase("read of SEED_TX0 cut by a core reset in each clk cycle");
+
+            // Sweep the reset over the transfer and a few cycles past it
+            read_longest = 0;
+            cut_longest = 0;
+            cut_refused = 0;
+            cut_kept = 0;
+            cut_lost = 0;
+            cut_clean = 0;
+            offset = 1;
+            while (offset <= read_longest + 4 || offset <= cut_longest + 4) begin
+                reset_read_offset(offset);
+                offset = offset + 1;
+            end
+
+            // Report the outcomes
+            $display("%0t: %0s: reads of SEED_TX0 take up to %0d clk cycles from the setup edge, %0d when cut, swept to offset %0d",
+                     $time, test_name, read_longest, cut_longest, offset - 1);
+            $display("%0t: %0s: pslverr 1: %0d, pslverr 0 with %h: %0d (%0d ended before rst_n fell), pslverr 0 with another value: %0d",
+                     $time, test_name, cut_refused, CUT_SEED, cut_kept, cut_clean, cut_lost);
+
+            // Check that the sweep reached both ends of the transfer
+            if (cut_refused == 0 || cut_clean == 0) begin
+                $display("ERROR %0t: sweep saw %0d reads with pslverr and %0d reads ahead of the reset, expected some of each",
+                         $time, cut_refused, cut_clean);
+                note_error;
+            end
+
+            phase("registers after the last core reset");
+            drain;
+            check_reset_values;
+        end
+    endtask
+
     // Scratch rows of the kernel search
     reg [31:0] row_key [0:31];
     reg [19:0] row_image [0:31];
@@ -4237,6 +4356,7 @@ module bhangra_vnm_tb;
             "relocation": test_relocation;
             "errors": test_errors;
             "resets": test_resets;
+            "reset_read": test_reset_read;
             "apb": test_apb;
             "workload": test_workload;
             "latency": test_latency;
