@@ -117,7 +117,9 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks apb_pclk] -to $command
 set_false_path -hold -from [get_clocks apb_pclk] -to $command_captures
 
 # The response is held stable from before the acknowledge rises until the
-# request falls, and the APB side reads it after the synchronized acknowledge
+# request falls, and the APB side reads it after the synchronized acknowledge.
+# The response registers have no reset and load only when a command completes,
+# so a core reset that clears the acknowledge leaves them as they are.
 set response_captures [get_pins {apb_prdata*/D apb_pslverr*/D}]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $response_captures
 # The held response has no hold relation to apb_pclk

@@ -31,7 +31,9 @@ controls the reset directly. In functional operation ``test_mode`` and
        result to their reset values, and then clears all 256 words of every
        macro. No lookup port is ready until the clear has ended, at most
        280 cycles after ``rst_n`` rises. A command in flight is abandoned, and
-       its APB transfer completes with ``pslverr``.
+       its APB transfer completes with ``pslverr``. A transfer whose access
+       has already ended in the core completes either with ``pslverr`` or
+       normally, with the data that the access read.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Clears the APB domain alone (the staging registers ``KEY`` and

@@ -285,7 +285,7 @@ RTL freeze
 
 The RTL was frozen at commit 5be8f1f. From freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and the commit that makes
-it names that reason. Five changes have been made since.
+it names that reason. Six changes have been made since.
 
 .. list-table:: RTL changes after freeze
    :header-rows: 1
@@ -321,6 +321,11 @@ it names that reason. Five changes have been made since.
        ``rx_upd_rsp_data[49]$_DFF_P_`` into
        ``u_control.u_update_engine.way0_data[49]$_DFFE_PP_``, the ten
        worst endpoints in the engine's merge of 16 responses
+   * - the command link's response registers have no reset and load only
+       when a command completes (``vnm_command_link``)
+     - bench test ``reset_read``: a read of ``SEED_TX0`` that a core reset
+       cut 19 to 40 ``clk`` cycles after its setup edge ended with
+       ``pslverr`` 0 and ``prdata`` 0, a value the register never held
 
 The outlines that go with the frozen RTL are these.
 

@@ -71,14 +71,23 @@ module vnm_command_link (
         end
     end
 
-    // Acknowledge with the response held. Busy falls one cycle after the
-    // acknowledge rises, so the APB side never sees busy low before it can
-    // see the acknowledge.
+    // Hold the response of the last command. The APB side sees the
+    // acknowledge two apb_pclk edges late and can load the response after a
+    // core reset has cleared the acknowledge, so the response has no reset
+    // and changes only when a command completes.
+    always @(posedge clk) begin
+        if (command_done) begin
+            response_rdata <= command_rdata;
+            response_error <= command_error;
+        end
+    end
+
+    // Acknowledge the command. Busy falls one cycle after the acknowledge
+    // rises, so the APB side never sees busy low before it can see the
+    // acknowledge.
     always @(posedge clk) begin
         if (!rst_n) begin
             acknowledge <= 1'b0;
-            response_rdata <= 32'd0;
-            response_error <= 1'b0;
             busy <= 1'b0;
             ending <= 1'b0;
         end else begin
@@ -88,8 +97,6 @@ module vnm_command_link (
 
             if (command_done) begin
                 acknowledge <= 1'b1;
-                response_rdata <= command_rdata;
-                response_error <= command_error;
                 ending <= 1'b1;
             end else if (ending) begin
                 busy <= 1'b0;

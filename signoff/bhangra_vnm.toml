@@ -94,7 +94,7 @@ reason = "the APB side holds the command fields from before the request rises un
 scheme = "qualified"
 from = ["u_control.response_rdata", "u_control.response_error"]
 to = ["apb_prdata", "apb_pslverr"]
-reason = "the core holds the response from before the acknowledge rises until the request falls, and the APB side loads it on the synchronized acknowledge"
+reason = "the core holds the response from before the acknowledge rises until the request falls, and the APB side loads it on the synchronized acknowledge; the response registers have no reset and load only when a command completes, so a core reset that clears the acknowledge before the APB side sees it fall leaves the response as it was"
 
 # the core scan inputs where each chain enters its partition, in the
 # functional mode
