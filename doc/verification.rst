@@ -49,6 +49,11 @@ of the interface document allow. A watchdog ends every run.
        the resets at their minimum length alone and together, swept over the
        cycles of a command handshake, APB access during the core reset and
        clear (DR-06, DR-07, DR-09), core resets with ``test_mode`` set
+   * - ``reset_read``
+     - a read of ``SEED_TX0``, written with a value other than 0 and its
+       reset value, cut by an 8-cycle core reset that starts in each ``clk``
+       cycle of the transfer and a few past it: a transfer that ends without
+       ``pslverr`` must return the written value
    * - ``apb``
      - identifier, status, unknown addresses, read-only writes, invalid
        operations, register read-back
@@ -71,8 +76,10 @@ the correction and detection of errors, and a reset in mid-traffic. Its
 Results
 -------
 
-These figures come from ``make test`` on a clean clone of commit cde66db
-(13 minutes at four threads).
+The partition's figures come from ``make test`` on a clean clone of commit
+cde66db (13 minutes at four threads), and the top's from the same
+``signoff`` step on commit ac5c215 (three jobs, 16 minutes beside other
+runs).
 
 .. list-table::
    :header-rows: 1
@@ -82,19 +89,19 @@ These figures come from ``make test`` on a clean clone of commit cde66db
      - top
    * - bench runs passed
      - 5 of 5
-     - 10 of 10
+     - 11 of 11
    * - line coverage
      - 100% (218 of 218)
-     - 97.9% (1,298 of 1,326)
+     - 97.9% (1,335 of 1,363)
    * - branch coverage
      - 100% (104 of 104)
-     - 94.9% (481 of 507)
+     - 95.1% (505 of 531)
    * - mutants caught, all modules
      - 30 of 30
      - 29 of 30
    * - mutants caught, control logic
      - 20 of 20
-     - 17 of 20
+     - 18 of 20 (one more proved equivalent)
    * - ``tx_rate_x1000``, ``rx_rate_x1000``
      - not measured
      - 2000, 2000
