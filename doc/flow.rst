@@ -62,8 +62,8 @@ database.
      - global placement, scan stitching, port buffers, repair, detailed
        placement, reports and picture
    * - ``views``
-     - ``flow/vnm_partition/views.tcl``
-     - the partition's views for the top
+     - ``flow/vnm_partition/views.tcl``, ``flow/bhangra_vnm/views.tcl``
+     - a level's hand-off views, from its final database
 
 Every stage reads the platform copy, which is built without any view of the
 withdrawn ``fakeram_256x128``. ``scripts/check_no_256x128.sh`` fails if that
@@ -508,6 +508,21 @@ therefore still the open part of the top's flow.
 
 Run T9 is the first pass, on the 50 um column, and T10 the column's width.
 ``runs/`` gives the figures of each.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make top-final`` also writes the top's hand-off views from the final
+database and its extraction into ``build/flow/bhangra_vnm/views/``, as
+``make views`` does for the partition: an abstract LEF
+(``bhangra_vnm.lef``), a Liberty timing model for each of SS, TT and FF
+(``bhangra_vnm_SS.lib`` and so on, one corner a session, with the
+partitions' views of the same corner), and the pin order
+(``bhangra_vnm_pin_order.txt``, each pin's edge, position, layer and name,
+edge by edge). The netlist (``final.v``), DEF, SPEF and GDS lie beside the
+database, and the SDC files are ``constraints/bhangra_vnm.func.sdc`` and
+``constraints/bhangra_vnm.shift.sdc``. The Liberty views are timed without the
+SDC's driving cell, which the model would otherwise count into every arc.
 
 Not yet done
 ~~~~~~~~~~~~

@@ -55,13 +55,13 @@ partition-gds: $(PARTITION)/final.gds
 
 # Top back end, on the routed partition's views and layout
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-final top-gds top-views
 
 TOP_BACKEND := $(TOP_SETUP) $(TOP_SDC) flow/common/corners.tcl flow/common/backend_report.tcl
 
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/droute.odb
-top-final: $(TOP)/final.gds $(TOP)/final.png
+top-final: $(TOP)/final.gds $(TOP)/final.png top-views
 top-gds: $(TOP)/final.gds
 
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl flow/common/hold_buffers.tcl
@@ -98,3 +98,20 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(PARTITION)/final.gds
 	scripts/check_no_256x128.sh $@
 	@echo "flow: bhangra_vnm gds finished $$(date +%T)"
 
+# Top hand-off views from the final database and its extraction, one corner
+# a session, with the abstract and the pin order from the slow session
+TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP)/views/bhangra_vnm_$(corner).lib)
+
+top-views: $(TOP_VIEWS)
+
+$(TOP)/views.sdc: $(TOP_SDC)
+	grep -v "set_driving_cell" $< > $@
+
+$(TOP)/views.stamp: $(TOP)/final.odb $(TOP)/views.sdc $(TOP_SETUP) flow/bhangra_vnm/views.tcl
+
+$(TOP)/views/bhangra_vnm_%.lib: $(TOP)/views.stamp
+	@mkdir -p $(@D)
+	CORNER=$* $(OPENROAD) -exit -no_init -threads $(THREADS) flow/bhangra_vnm/views.tcl 2>&1 \
+	  | tee $(TOP)/views_$*.log | { grep --line-buffered -E "^(flow|Error|\[ERROR)" || true; }
+
+$(TOP)/views/bhangra_vnm.lef $(TOP)/views/bhangra_vnm_pin_order.txt: $(TOP)/views/bhangra_vnm_SS.lib
