@@ -18,23 +18,36 @@ and scaled down.
 
 **The design is not signed off.** The RTL, the testbenches, the constraints
 and the flow exist at full size. The RTL was frozen at commit 5be8f1f and
-has changed five times since, each time for a report line (listed in the
-specification's section on RTL freeze, the last in commit d4b23d0). The
-partition `vnm_partition` is routed to GDS on its 132.3 x 129.6 um outline
-and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of commit
-898b4f3), and passed again on the same layout from the checkouts of
-commits f1c3e95, 285ecb2, e9681cc and a30093c.
+has changed six times since, each time for a report line or a failing test
+(listed in the specification's section on RTL freeze). The last change, in
+commit ac5c215, takes the command link's response registers out of the core
+reset, so that an APB read cut by a core reset ends with `pslverr` or with
+the value that it read (bench test `reset_read`). The partition's RTL did
+not change. The partition `vnm_partition` is routed to GDS on its 132.3 x
+129.6 um outline and passed a whole `signoff` run (SIGNOFF PASS, run P9,
+scripts of commit 898b4f3), and passed again on the same layout from the
+checkouts of commits f1c3e95, 285ecb2, e9681cc and a30093c. Rebuilt from an
+empty build folder with the checkout of commit 0c5d7b1, whose partition RTL
+and scripts are P9's, it gave P9's figures and passed a whole `signoff` run
+again (+9.0 ps setup, +1.7 ps hold, 2,998.1 um2 of cells).
 
-The top has been taken through every stage of the flow to GDS. Run T34
-(the RTL of commit d4b23d0, T33's route with the result registers in the
+The top has been taken through every stage of the flow to GDS on the RTL
+of commit d4b23d0. Run T34 (T33's route with the result registers in the
 center column, and a second routed repair with the scripts of commit
-ce653fa) is the latest final database. Its whole `signoff` run passed 27
-checks, among them drc, lvs, routing, grid, ir, power, clocks, equiv, rtl,
-crossings, gatesim, bench, coverage, mutants and levels. Hold passes in both
-modes at every corner. `slack` (-125.4 ps of setup at SS on 38 endpoints,
-TNS -0.82 ns) and `electrical` (308 slew misses at SS, no capacitance miss)
-stay open. The project's own checks pass on it but flat timing in func,
-which reads the same setup miss. The open items are listed below and in
+ce653fa) is the latest final database of that RTL. Its whole `signoff` run
+passed 27 checks, among them drc, lvs, routing, grid, ir, power, clocks,
+equiv, rtl, crossings, gatesim, bench, coverage, mutants and levels. Hold
+passes in both modes at every corner. `slack` (-125.4 ps of setup at SS on
+38 endpoints, TNS -0.82 ns) and `electrical` (308 slew misses at SS, no
+capacitance miss) stay open. The project's own checks pass on it but flat
+timing in func, which reads the same setup miss. The figures below that
+name T34 are of that layout, which does not hold the last RTL change.
+
+Run T38 lays out the top again from synthesis, with the RTL of commit
+ac5c215 and the make flow, whose scripts under `flow/` are the ones T34 was
+built with. It has no final database yet (see `runs/T38-new-top-layout.rst`
+for the stage it reached), so the RTL of ac5c215 has no layout, GDS or
+sign-off run of the top. The open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -77,14 +90,17 @@ Debian package `rumur`.
 | `make test` | the CI run: model tests, both benches with coverage and mutants, the partition flow through placement with its checks, and the early sign-off of both levels |
 | `make partition`, `make top` | synthesis, floorplan, power grid, pins and placement of a level |
 | `make partition-final` | the partition's clock tree, routing, fill and GDS |
-| `make top-final` | the top's clock tree, routing, timing repair on the routed database, fill and GDS, on the routed partition's views |
+| `make top-final` | the top's clock tree, routing, timing repair on the routed database, fill, GDS and hand-off views (abstract LEF, Liberty for SS, TT and FF, pin order), on the routed partition's views |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (hours, outside CI) |
 | `make model` | the Murphi models of relocation and of the bank pipeline (outside CI) |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of a level |
 
 `build/` is where every result goes. Stages rerun when the content of their
 inputs changes, and `THREADS` (4 by default) fixes the thread count, so that a
-run repeats exactly.
+run repeats exactly. The top's hand-off views are written to
+`build/flow/bhangra_vnm/views/`, and its netlist, DEF, SPEF and GDS
+(`final.v`, `final.def`, `final.spef`, `final.gds`) lie beside its database.
+`doc/flow.rst` lists them.
 
 ## Documents
 
@@ -97,6 +113,11 @@ run repeats exactly.
 
 ## Open items
 
+- The last RTL change (commit ac5c215) has no layout of the top yet. Run
+  T38 builds it with the make flow, and its final database, hand-off
+  views, whole sign-off run and the project's own checks are still to
+  come. The top's hand-off views have been written only in a trial on a
+  placed database, since their stage was added after T34.
 - The final top misses setup at SS: -125.4 ps on 38 endpoints in the
   sign-off run of T34 (TNS -0.82 ns; T33 -139.4 ps on 50, T30 -167.9 ps on
   1,150). The misses run between column taps and band taps, into the error
@@ -121,9 +142,9 @@ run repeats exactly.
 - `electrical`: 308 slew misses at SS on T34's final database, on the RX
   request crossbar's update repeaters, whose data wires cross the partition
   row from the north band, where no buffer can stand.
-- T34's repair stages were run by hand on T33's route. The first round of
-  the committed scripts now compares a hold cell's loads by name, so a make
-  run from the detailed route will differ from T34 in that round.
+- T34's repair stages were run by hand on T33's route, and its first
+  round used the scripts of commit 88e1688. The make flow runs both rounds
+  with the scripts of ce653fa, as T38 does.
 - The eco route slows down in the densest spots, at the two ends of the
   center column (75 to 86% of cell area in 10 um bins). T29's eco route did
   not converge there.
