@@ -537,3 +537,13 @@ while it ran.
      - 14,656 router violations after the second pass
      - 695 cells changed, 571 band buffers, 94 clock buffers
      - d4b23d0 with scripts of 8f73545
+   * - `T38 <T38-new-top-layout.rst>`_
+     - bhangra_vnm
+     - in progress (whole top from synthesis with make, RTL of ac5c215)
+     - 0 placed (worst +1.46)
+     - 0 placed
+     - +13.25 (SS) placed
+     - not routed yet
+     - not routed yet
+     - 61,076 cells, 68.32% placed, SLVT 23.2%
+     - ac5c215 with the make flow of 0c5d7b1

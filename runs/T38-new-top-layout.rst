@@ -1,0 +1,49 @@
+T38: the top laid out again on the RTL of ac5c215
+=================================================
+
+T38 builds the top from synthesis with ``make top-final`` (four threads,
+eight for routing), on the checkout of commit 0c5d7b1 and from an empty
+build folder. The RTL is that of commit ac5c215, whose response registers
+in ``vnm_command_link`` have no core reset. The scripts under ``flow/`` are
+those that T34 was built with (commit ce653fa), with the third eco stage
+pair of T37 taken out. The partition was rebuilt first from the same
+checkout with ``make partition-final views``, and it passed a whole
+``signoff`` run again with P9's figures (+9.0 ps setup, +1.7 ps hold,
+2,998.1 um2 of cells, 18 minutes on four jobs).
+
+Cause
+-----
+
+A read of a core register that a core reset cut 19 to 40 ``clk`` cycles
+after its setup edge ended with ``pslverr`` 0 and ``prdata`` 0 (bench test
+``reset_read``). The mend changes the top's RTL, and T34's final database
+was not kept on this machine, so no ECO on it was possible, and the top is
+laid out again.
+
+Synthesis
+---------
+
+The change took the reset logic off 33 flops. ABC then mapped the top
+differently: 47,679 cells with 36.2% SLVT, against 47,223 with 22.5% for
+the RTL of d4b23d0, synthesized with the same script on the same machine in
+a scratch folder.
+
+Placement
+---------
+
+::
+
+    flow: 832 result registers and gates moved into the column, 542.9 to 662.9 um
+    flow: SLVT 14141 of 61076 cells (23.2%), 0 to swap
+    flow: worst slack max 1.46
+    flow: worst slack min 13.25
+    flow: max slew violations 470
+    flow: utilization 68.32%
+
+The placement stage took 19 minutes (T11: 20 minutes at four threads on the
+earlier machine).
+
+Progress
+--------
+
+PROGRESS

@@ -65,7 +65,7 @@ sign-off run of the top. The open items are listed below and in
 | static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 1.24% on VDD and 1.28% on VSS with M7 every 2.7 um (sign-off; 2.19% with M7 every 10.8 um, T25) | P9, 898b4f3; T34 |
 | modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (43,292 flops) passes on the final netlist | P9; T34 |
 | no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T34 |
-| cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 47,223 at synthesis | first synthesis at depth 12; top at d4b23d0 |
+| cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 47,679 at synthesis (47,223 at d4b23d0) | first synthesis at depth 12; top at ac5c215 (T38) |
 
 The planned sizes came from an estimate. At the first synthesis a partition
 had 10,776 cells at a `BANK_QUEUE_DEPTH` of 8, so the depth was set to 12, the
@@ -76,7 +76,10 @@ eight-way result writes, against the 54,000 that the size check allows. It had
 second update-request stage 1,890, keeping the first request stage's four
 register sets apart in synthesis 121, and the two changes to the engine's
 stash logic 759. Merging the update responses per way in the crossbars took
-2,148 off.
+2,148 off. The response registers' change (commit ac5c215) took the
+reset logic off 33 flops, and ABC then mapped the top to 47,679 cells,
+36.2% of them SLVT, against 47,223 and 22.5% for the RTL of d4b23d0 with the
+same synthesis script on the same machine.
 
 ## Building and testing
 
