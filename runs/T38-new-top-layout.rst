@@ -46,4 +46,4 @@ earlier machine).
 Progress
 --------
 
-PROGRESS
+The clock-tree stage started at 19:40, and the run goes on from there.
