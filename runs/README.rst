@@ -540,9 +540,9 @@ while it ran.
    * - `T38 <T38-new-top-layout.rst>`_
      - bhangra_vnm
      - in progress (whole top from synthesis with make, RTL of ac5c215)
-     - 0 placed (worst +1.46)
-     - 0 placed
-     - +13.25 (SS) placed
+     - 0 placed (worst +1.46); +10.9 after the tree
+     - 0 placed; 0 after the tree
+     - +13.25 (SS) placed; +10.0 (FF) after the tree
      - not routed yet
      - not routed yet
      - 61,076 cells, 68.32% placed, SLVT 23.2%

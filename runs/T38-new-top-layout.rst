@@ -43,7 +43,21 @@ Placement
 The placement stage took 19 minutes (T11: 20 minutes at four threads on the
 earlier machine).
 
+Clock tree
+----------
+
+The clock stage took 50 minutes::
+
+    slow: worst setup 10.9 ps, setup TNS 0.0 ps, worst hold 10.8 ps, hold TNS 0.0 ps
+    fast: worst setup 114.0 ps, setup TNS 0.0 ps, worst hold 10.0 ps, hold TNS 0.0 ps
+    max slew violations 150
+    standard cells 71253, 11743.5 um2
+    utilization 68.80%
+
+The registers' clock arrival is 757.5 ps at SS (728.5 to 785.2), and each
+scan chain now changes tap 12 or 13 times.
+
 Progress
 --------
 
-The clock-tree stage started at 19:40, and the run goes on from there.
+Global routing started at 20:29, and the run goes on from there.
