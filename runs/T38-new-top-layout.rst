@@ -54,7 +54,11 @@ The clock stage took 50 minutes::
     standard cells 71253, 11743.5 um2
     utilization 68.80%
 
-The registers' clock arrival is 757.5 ps at SS (728.5 to 785.2), and each
+.. image:: T38-cts.png
+
+The picture (``flow/common/image.tcl`` on ``cts.odb``, scaled down) shows
+the partitions as abstracts, the bands and the column's logic at both ends
+of the column. The registers' clock arrival is 757.5 ps at SS (728.5 to 785.2), and each
 scan chain now changes tap 12 or 13 times.
 
 Progress
