@@ -540,10 +540,12 @@ while it ran.
    * - `T38 <T38-new-top-layout.rst>`_
      - bhangra_vnm
      - in progress (whole top from synthesis with make, RTL of ac5c215)
-     - 0 placed (worst +1.46); +10.9 after the tree
-     - 0 placed; 0 after the tree
-     - +13.25 (SS) placed; +10.0 (FF) after the tree
-     - not routed yet
+     - 0 placed (worst +1.46); +10.9 after the tree; -73.8 on the global
+       routes
+     - 0 placed; 0 after the tree; -1.38 ns on the global routes
+     - +13.25 (SS) placed; +10.0 (FF) after the tree; +2.8 (FF), -0.8
+       (SS) on the global routes
+     - 0
      - not routed yet
      - 61,076 cells, 68.32% placed, SLVT 23.2%
      - ac5c215 with the make flow of 0c5d7b1

@@ -61,7 +61,27 @@ the partitions as abstracts, the bands and the column's logic at both ends
 of the column. The registers' clock arrival is 757.5 ps at SS (728.5 to 785.2), and each
 scan chain now changes tap 12 or 13 times.
 
+Global routing
+--------------
+
+The global-route stage took 50 minutes, with no overflow (26.93% of the
+resources used, M7 4.96%)::
+
+    flow: groute_first slow: worst setup -23.6 ps, worst hold -4.3 ps
+    flow: slow: worst setup -73.8 ps, setup TNS -1376.6 ps, worst hold -0.8 ps, hold TNS -1.5 ps
+    flow: fast: worst setup 153.2 ps, setup TNS 0.0 ps, worst hold 2.8 ps, hold TNS 0.0 ps
+    flow: max slew violations 908
+    flow: standard cells 74920, 12063.6 um2
+
+T33 read -22.9 ps (TNS -0.26 ns) at this stage. The worst path runs from
+``rx_upd_rsp_valid[5]``, a south-east band register on tap
+``south_east_2``, into ``u_control.u_update_engine.way1_data[55]`` in the
+column, the same class of path between a band tap and the column that
+T34's sign-off run missed on. The routed repair stages come after the
+detailed route.
+
 Progress
 --------
 
-Global routing started at 20:29, and the run goes on from there.
+Detailed routing started at 21:19 on eight threads, and the run goes on
+from there.
