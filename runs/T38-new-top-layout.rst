@@ -80,8 +80,24 @@ column, the same class of path between a band tap and the column that
 T34's sign-off run missed on. The routed repair stages come after the
 detailed route.
 
-Progress
---------
+Detailed route and first routed repair
+--------------------------------------
 
-Detailed routing started at 21:19 on eight threads, and the run goes on
-from there.
+Detailed routing on eight threads took 2 hours 2 minutes and ended with 0
+violations. The first routed repair (``eco_repair``, 32 minutes) read the
+route's extraction and edited it::
+
+    flow: eco_routed slow: worst setup -137.1 ps, worst hold -7.1 ps
+    flow: eco_routed fast: worst setup 146.3 ps, worst hold -1.8 ps
+    flow: 244 of 1166 hold buffers on setup paths within 150 ps taken off
+    flow: 324 new slew buffers given a BUFx12f's drive
+    flow: 937 pads at 486 hold endpoints, 0 declined for setup
+    flow: eco_repaired slow: worst setup 10.3 ps, worst hold 20.5 ps
+    flow: eco_repaired fast: worst setup 142.2 ps, worst hold 5.1 ps
+    flow: 1627 cells changed, 2958 nets to route again
+
+The repaired figures are estimates, since new and changed nets have no
+wires yet. The eco route started at 23:53 and was still running when the
+session stopped, which ended it. T38 has no final database, GDS, hand-off
+views or sign-off run. Its saved stages up to ``eco_repair.odb`` are in
+the build folder, from which make continues.
