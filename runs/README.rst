@@ -539,13 +539,15 @@ while it ran.
      - d4b23d0 with scripts of 8f73545
    * - `T38 <T38-new-top-layout.rst>`_
      - bhangra_vnm
-     - in progress (whole top from synthesis with make, RTL of ac5c215)
+     - eco route stopped by the end of the session (whole top from
+       synthesis with make, RTL of ac5c215)
      - 0 placed (worst +1.46); +10.9 after the tree; -73.8 on the global
-       routes
+       routes; -137.1 routed; +10.3 estimated after the first routed repair
      - 0 placed; 0 after the tree; -1.38 ns on the global routes
      - +13.25 (SS) placed; +10.0 (FF) after the tree; +2.8 (FF), -0.8
        (SS) on the global routes
      - 0
-     - not routed yet
-     - 61,076 cells, 68.32% placed, SLVT 23.2%
+     - 0 (router)
+     - 61,076 cells, 68.32% placed, SLVT 23.2%; 1,627 cells changed by the
+       first routed repair
      - ac5c215 with the make flow of 0c5d7b1
