@@ -97,7 +97,27 @@ route's extraction and edited it::
     flow: 1627 cells changed, 2958 nets to route again
 
 The repaired figures are estimates, since new and changed nets have no
-wires yet. The eco route started at 23:53 and was still running when the
-session stopped, which ended it. T38 has no final database, GDS, hand-off
-views or sign-off run. Its saved stages up to ``eco_repair.odb`` are in
-the build folder, from which make continues.
+wires yet.
+
+Eco route and second routed repair
+----------------------------------
+
+The first eco route was stopped by the end of a session and run again by
+make from ``eco_repair.odb`` (00:56 to 02:58). It took the wires off all
+67,464 signal nets and ended with 0 violations after 2 hours 2 minutes on
+eight threads. The second routed repair (``eco2_repair``, 22 minutes) read
+that route's extraction::
+
+    flow: eco2_routed slow: worst setup -86.1 ps, worst hold 22.4 ps
+    flow: eco2_routed fast: worst setup 147.7 ps, worst hold 4.3 ps
+    flow: 54 of 829 hold buffers on setup paths within 150 ps taken off
+    flow: 68 new slew buffers given a BUFx12f's drive
+    flow: 105 pads at 83 hold endpoints, 1 declined for setup
+    flow: eco2_repaired slow: worst setup -13.9 ps, worst hold 22.4 ps
+    flow: eco2_repaired fast: worst setup 147.7 ps, worst hold 5.0 ps
+    flow: max slew violations 353
+    flow: 206 cells changed, 466 nets to route again
+
+T34 read -139.4 ps before its second repair and -9.7 ps estimated after it.
+The worst estimated path ends on the scan input of
+``u_tx_response_xbar.near_data[49]``. The second eco route started at 03:21.
