@@ -523,6 +523,9 @@ edge by edge). The netlist (``final.v``), DEF, SPEF and GDS lie beside the
 database, and the SDC files are ``constraints/bhangra_vnm.func.sdc`` and
 ``constraints/bhangra_vnm.shift.sdc``. The Liberty views are timed without the
 SDC's driving cell, which the model would otherwise count into every arc.
+Run T38 wrote them from its final database: a LEF of 1,205.874 x 181.98 um
+with 629 pins (627 signal pins and the two supplies), and a pin order of
+627 signal pins.
 
 Not yet done
 ~~~~~~~~~~~~

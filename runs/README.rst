@@ -539,15 +539,16 @@ while it ran.
      - d4b23d0 with scripts of 8f73545
    * - `T38 <T38-new-top-layout.rst>`_
      - bhangra_vnm
-     - eco route stopped by the end of the session (whole top from
-       synthesis with make, RTL of ac5c215)
+     - final database, GDS and hand-off views (whole top from synthesis
+       with make, RTL of ac5c215); no sign-off run yet
      - 0 placed (worst +1.46); +10.9 after the tree; -73.8 on the global
-       routes; -137.1 routed; +10.3 estimated after the first routed repair
-     - 0 placed; 0 after the tree; -1.38 ns on the global routes
+       routes; -137.1 routed; -86.1 on the first eco route; -90.9 final
+     - 0 placed; 0 after the tree; -1.38 ns on the global routes; -0.81 ns
+       final
      - +13.25 (SS) placed; +10.0 (FF) after the tree; +2.8 (FF), -0.8
-       (SS) on the global routes
+       (SS) on the global routes; +22.4 (SS) final
      - 0
-     - 0 (router)
-     - 61,076 cells, 68.32% placed, SLVT 23.2%; 1,627 cells changed by the
-       first routed repair
+     - 0 (router, all three routes)
+     - 61,076 cells, 68.32% placed, SLVT 23.2%; 1,627 and 206 cells
+       changed by the two routed repairs; 69,295 cells final, SLVT 20.9%
      - ac5c215 with the make flow of 0c5d7b1

@@ -120,4 +120,38 @@ that route's extraction::
 
 T34 read -139.4 ps before its second repair and -9.7 ps estimated after it.
 The worst estimated path ends on the scan input of
-``u_tx_response_xbar.near_data[49]``. The second eco route started at 03:21.
+``u_tx_response_xbar.near_data[49]``.
+
+Second eco route, final stage, GDS and views
+--------------------------------------------
+
+The second eco route took the wires off all 70,093 signal nets and ended
+with 0 violations after 2 hours 1 minute on eight threads (03:21 to 05:22).
+The final stage (5 minutes) extracted the route and read at SS, in func::
+
+    flow: wns max -90.90
+    flow: tns max -807.38
+    flow: worst slack min 22.38
+    flow: max slew violations 373
+    flow: max capacitance violations 1
+    flow: top registers: mean clock arrival 767.1 ps
+    flow: u_part3 registers: clock arrival 722.3 ps, off the top's mean -44.8 ps
+
+The eight partitions' registers are clocked 10.3 to 44.8 ps before the
+top's mean. T34's final stage read -125.44 ps (TNS -820.26 ps) and 308
+slew misses. The first routed repair's estimate of +10.3 ps became
+-86.1 ps on its route, and the second's estimate of -13.9 ps became
+-90.9 ps, as on T34: the repair's estimates still miss the route that
+follows it.
+
+The final netlist holds 69,295 standard cells besides fill and taps
+(a count of ``final.v``), 14,479 of them SLVT (20.9%). The GDS streamed in
+1 minute 15 seconds with the partition's layout merged and no
+``fakeram_256x128``. The hand-off views (abstract LEF, Liberty at SS, TT
+and FF, pin order) were written from the final database, about 4 minutes
+a corner.
+
+.. image:: T38-final.png
+
+The picture (``flow/common/image.tcl`` on ``final.odb``, scaled down)
+shows the partitions as abstracts, the two bands and the center column.

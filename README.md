@@ -9,9 +9,9 @@ with an eight-entry stash, and takes two lookups per cycle. The block is built
 in ASAP7 at 1.1 GHz as eight identical bank partitions (`vnm_partition`) and a
 top level (`bhangra_vnm`), with 64 `fakeram_256x64` macros.
 
-![Routed top level, run T34](doc/images/bhangra_vnm_routed.png)
+![Routed top level, run T38](doc/images/bhangra_vnm_routed.png)
 
-The picture shows the final database of run T34 (1,205.9 x 182.0 um):
+The picture shows the final database of run T38 (1,205.9 x 182.0 um):
 eight partitions as abstracts, the TX band to the north, the RX band to the
 south and the 120 um center column. It was drawn by `flow/common/image.tcl`
 and scaled down.
@@ -44,11 +44,14 @@ timing in func, which reads the same setup miss. The figures below that
 name T34 are of that layout, which does not hold the last RTL change.
 
 Run T38 lays out the top again from synthesis, with the RTL of commit
-ac5c215 and the make flow, whose scripts under `flow/` are the ones T34 was
-built with. It has no final database yet (see `runs/T38-new-top-layout.rst`
-for the stage it reached), so the RTL of ac5c215 has no layout, GDS or
-sign-off run of the top. The open items are listed below and in
-`signoff/pending`.
+ac5c215 and the make flow (`make top-final`, scripts of T34 under `flow/`,
+checkout of commit 0c5d7b1 and later). It reached a final database, GDS and
+the hand-off views, with 0 router violations and, in the flow's own final
+report at SS, -90.9 ps of setup (TNS -0.81 ns), +22.4 ps of hold, 373 slew
+misses and one capacitance miss (`runs/T38-new-top-layout.rst`). Its whole
+`signoff` run and the project's own checks on it have not been run to
+their end, so the top's sign-off figures below are still T34's. The open
+items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -116,11 +119,12 @@ run repeats exactly. The top's hand-off views are written to
 
 ## Open items
 
-- The last RTL change (commit ac5c215) has no layout of the top yet. Run
-  T38 builds it with the make flow, and its final database, hand-off
-  views, whole sign-off run and the project's own checks are still to
-  come. The top's hand-off views have been written only in a trial on a
-  placed database, since their stage was added after T34.
+- The last RTL change (commit ac5c215) is laid out by run T38, whose
+  final database, GDS and hand-off views exist in the build folder. Its
+  whole sign-off run and the project's own checks are still to come, and
+  until then the top's sign-off figures are T34's, of the RTL before that
+  change. The flow's own final report on T38 reads -90.9 ps of setup at
+  SS, 373 slew misses and one capacitance miss.
 - The final top misses setup at SS: -125.4 ps on 38 endpoints in the
   sign-off run of T34 (TNS -0.82 ns; T33 -139.4 ps on 50, T30 -167.9 ps on
   1,150). The misses run between column taps and band taps, into the error
