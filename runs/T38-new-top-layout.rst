@@ -155,3 +155,30 @@ a corner.
 
 The picture (``flow/common/image.tcl`` on ``final.odb``, scaled down)
 shows the partitions as abstracts, the two bands and the center column.
+
+The project's own checks
+------------------------
+
+Run by make on the final database from the checkout of commit 01adef6
+(05:43 to 06:11)::
+
+    check_layout: bhangra_vnm, all passed
+    pass: SLVT share 20.89% (14479 of 69295 cells), at most 32% (22174 cells)
+    pass: channel between u_part0 and u_part1 4.16 um, at most 12
+    pass: strip aspect 6.63 : 1 (1205.9 x 182.0 um) within 5 to 7
+    scan_shift: PASS bhangra_vnm, 17 chains hold all 43292 scan flops, shift took 2 s
+    four_state: PASS bhangra_vnm, 10 outputs known after reset, 12 lookup checks on the cleared tables, run took 96 s
+    flat_timing: worst setup path, -90.9 ps, from rx_result_valid[6]$_SDFF_PN0_/QN to u_control.rx_way1_error[2]$_SDFF_PN0_/D
+    flat_timing: worst setup path through a partition pin, -47.3 ps, from part_rx_lk0_key[21]$_DFF_P_/QN to u_part0/u_rx_bank.arrival0[29]$_DFF_P_/D
+    FAIL: worst setup slack -90.9 ps, func SS, not negative
+    flat_timing: func FF passed, worst hold slack 1.7 ps
+    flat_timing: shift SS passed, worst setup slack 663.1 ps
+    flat_timing: shift FF passed, worst hold slack 1.7 ps
+
+Flat timing in func fails at SS, with the flow's own figure. Its worst path
+runs from a band's result register into the RX way-1 error log in the
+column, the class of path that T34's sign-off run missed on. The whole
+``signoff`` run of T38 has not been run: it takes longer than was left of
+the session once the final database was written. A run of the timing
+group alone (``--only timing``) was started at 05:32 and had not ended when
+this record was written.

@@ -48,9 +48,11 @@ ac5c215 and the make flow (`make top-final`, scripts of T34 under `flow/`,
 checkout of commit 0c5d7b1 and later). It reached a final database, GDS and
 the hand-off views, with 0 router violations and, in the flow's own final
 report at SS, -90.9 ps of setup (TNS -0.81 ns), +22.4 ps of hold, 373 slew
-misses and one capacitance miss (`runs/T38-new-top-layout.rst`). Its whole
-`signoff` run and the project's own checks on it have not been run to
-their end, so the top's sign-off figures below are still T34's. The open
+misses and one capacitance miss (`runs/T38-new-top-layout.rst`). The
+project's own checks on it (layout, scan shift, four-state, flat timing in
+both modes, checkout of 01adef6) pass but flat timing in func, which reads
+the same -90.9 ps. Its whole `signoff` run has not been run yet, so the
+top's sign-off figures below are still T34's. The open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -61,13 +63,13 @@ items are listed below and in `signoff/pending`.
 | sustained lookups, uniform keys | >= 1.8 per cycle per direction | 2.000 TX, 2.000 RX | bench run `workload`, 6a86835 |
 | lookup latency without contention | <= 14 cycles | 12 | bench run `latency`, 6a86835 |
 | partition utilization | 53% | 52.41% routed (49.21% placed) | P8, 6d8be21; P9, 898b4f3 |
-| channels between partitions | <= 12 um | 4.16 to 4.21 um (final top, layout check) | T34 |
-| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, final top) | T34 |
+| channels between partitions | <= 12 um | 4.16 to 4.21 um (final top, layout check) | T38, checkout of 01adef6 |
+| strip aspect | about 6 : 1 | 1,205.9 x 182.0 um (6.63 : 1, final top, layout check) | T38, checkout of 01adef6 |
 | routing layers | partition M1-M6, top M1-M7 | partition signals M2-M6, clock M4-M6, no router, routing-check or DRC violation; top routed M2-M7 with no router violation, routing and drc checks passed | P9, 898b4f3; T34 |
-| SLVT share | <= 32% of cells | partition 11.3% (routed), top 11.28% (final, 7,898 of 70,033 cells) | P9; T34 |
+| SLVT share | <= 32% of cells | partition 11.3% (routed), top 20.89% (final, 14,479 of 69,295 cells, layout check) | P9; T38, checkout of 01adef6 |
 | static IR drop | 1.0% partition, 1.5% top | partition 0.63% (estimate: typical-only macro view); top 1.24% on VDD and 1.28% on VSS with M7 every 2.7 um (sign-off; 2.19% with M7 every 10.8 um, T25) | P9, 898b4f3; T34 |
-| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (43,292 flops) passes on the final netlist | P9; T34 |
-| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T34 |
+| modes and scan | func and shift, full scan, clock gating | every flop a scan flop; 2 chains per partition, 17 at the top; 56 clock gates per partition, 228 at the top; shift through all 17 top chains (43,292 flops) passes on the final netlist | P9; T38, checkout of 01adef6 |
+| no 256x128 macro | none in any netlist or GDS | none in the platform copy, the netlists and both levels' GDS (`scripts/check_no_256x128.sh`) | CI; P9; T38 |
 | cells | partition 22,000 planned; top 18,000 planned | partition 12,042 at synthesis; top 47,679 at synthesis (47,223 at d4b23d0) | first synthesis at depth 12; top at ac5c215 (T38) |
 
 The planned sizes came from an estimate. At the first synthesis a partition
@@ -121,10 +123,10 @@ run repeats exactly. The top's hand-off views are written to
 
 - The last RTL change (commit ac5c215) is laid out by run T38, whose
   final database, GDS and hand-off views exist in the build folder. Its
-  whole sign-off run and the project's own checks are still to come, and
-  until then the top's sign-off figures are T34's, of the RTL before that
-  change. The flow's own final report on T38 reads -90.9 ps of setup at
-  SS, 373 slew misses and one capacitance miss.
+  whole sign-off run is still to come, and until then the top's sign-off
+  figures are T34's, of the RTL before that change. The flow's own final
+  report and flat timing on T38 read -90.9 ps of setup at SS, and the
+  flow's report 373 slew misses and one capacitance miss.
 - The final top misses setup at SS: -125.4 ps on 38 endpoints in the
   sign-off run of T34 (TNS -0.82 ns; T33 -139.4 ps on 50, T30 -167.9 ps on
   1,150). The misses run between column taps and band taps, into the error
