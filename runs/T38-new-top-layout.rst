@@ -179,6 +179,27 @@ Flat timing in func fails at SS, with the flow's own figure. Its worst path
 runs from a band's result register into the RX way-1 error log in the
 column, the class of path that T34's sign-off run missed on. The whole
 ``signoff`` run of T38 has not been run: it takes longer than was left of
-the session once the final database was written. A run of the timing
-group alone (``--only timing``) was started at 05:32 and had not ended when
-this record was written.
+the session once the final database was written.
+
+Sign-off of the timing group
+----------------------------
+
+``signoff run signoff/bhangra_vnm.toml --only timing -j 6`` from the
+checkout of commit e4f838e, started at 05:32, had judged four of its
+checks after 45 minutes::
+
+    OPEN  electrical   1 of 13 items passed, 2676 s
+    PASS  parasitics   3 of 3 items passed, 2680 s
+    OPEN  slack        29 of 30 items passed, 2682 s
+    PASS  corners      11 of 11 items passed, 2682 s
+    fail setup/func/SS: -0.090901 ns (at least 0), rx_result_valid[6]$_SDFF_PN0_/QN to u_control.rx_way1_error[2]$_SDFF_PN0_/D; 30 of 27476 endpoints miss, by 0.8074 ns in all
+    fail slew/func/SS: 373 pins over; worst u_rx_request_xbar.gen_side[1].update_data_repeat[28]$_DFF_P_/D 0.8047 ns (at most 0.32)
+    fail capacitance/func/SS: 1 pins over; worst rx_upd_way_free_slot[1]$_DFF_P_/QN 51.53 fF (at most 46.08)
+
+Setup misses only in func at SS (T34: -125.4 ps on 38 endpoints, TNS
+-0.82 ns). Hold passes in both modes at every corner. Slew misses at every
+corner (373 at SS, 254 at TT, 252 at FF, both modes), on the RX request
+crossbar's update repeaters as on T34, and one output of the RX update
+path drives 51.5 fF against 46.08. The run's clocks, sdc, constrained and
+exceptions checks had not ended when the session stopped, which ends the
+run, so it gives no verdict.

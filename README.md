@@ -51,8 +51,12 @@ report at SS, -90.9 ps of setup (TNS -0.81 ns), +22.4 ps of hold, 373 slew
 misses and one capacitance miss (`runs/T38-new-top-layout.rst`). The
 project's own checks on it (layout, scan shift, four-state, flat timing in
 both modes, checkout of 01adef6) pass but flat timing in func, which reads
-the same -90.9 ps. Its whole `signoff` run has not been run yet, so the
-top's sign-off figures below are still T34's. The open
+the same -90.9 ps. A `signoff` run of the timing group alone (checkout of
+e4f838e) read the same setup miss on 30 endpoints in func at SS, hold
+passing in both modes at every corner, 373 slew misses and one
+capacitance miss at SS, and was stopped before its last four checks. Its
+whole `signoff` run has not been run yet, so the top's sign-off figures
+below are still T34's. The open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
