@@ -108,12 +108,25 @@ and all their loads are in the column, so the wire-length placer is free to
 leave them anywhere between the two. Left near their partitions (run T30),
 the reorder buffers' entry writes behind them carried up to 350 um of wire,
 and their clock came from a band tap, which shares only the root with the
-column's taps. Run T36 also moved the error logs and the update engine's
-response registers into the column and gave each net that leaves the column
-for both bands a buffer in each band (commit 2076c79). Its routed timing was
-worse than T33's, and those moves are not in the placement script. The
-delivered top fixes the same paths on its routed database instead (see
-below). The top then legalizes and runs
+column's taps. Over a partition only M7 is free and no cell can stand, so
+a net that a band or a partition edge drives into the other band outside
+the column crosses the row in one wire that no buffer can break.
+``flow/bhangra_vnm/crossing.tcl`` gives the loads across the row from
+their driver a ``BUFx4`` of their own in their band, straight across the
+row from the driver, so the crossing is one short wire to one input and the
+repair buffers the far band's loads along that band. A driver in the column
+between the bands gives each band its buffer in the column, and reaches
+both bands down the column. Loads in the column stay on a driver in the
+column, and clock nets and the scan enable's tree are left out. The step
+runs on a legal placement: after a first legalization, again after the
+slew repair's buffers are legalized (with the repair run again on the new
+nets), and after setup repair, and ``eco_repair`` runs it once more on the
+routed database. Without it the update request bits, which leave one
+register in the column for the repeaters of both crossbars, reached the RX
+repeaters in the south band from a repair buffer that legalizing had put in
+the north band, with up to 805 ps of slew at SS (T38), and the placer put
+gates straight across the row from the band registers that drive them.
+The top then legalizes and runs
 ``repair_timing`` for setup at SS. Until global routing, the top prices
 its signal wires as M4, because its long nets run along the bands on M4 and
 M6 (M7 is the only layer over a partition) and the platform's average wire
@@ -369,7 +382,7 @@ Top clock tree and routing
 --------------------------
 
 ``make top-final`` takes the placed top through ``cts``, ``groute``,
-``droute``, ``eco_repair``, ``eco``, ``eco2_repair``, ``eco2`` and ``final``
+``droute``, ``eco_repair``, ``eco`` and ``final``
 in ``flow/bhangra_vnm/`` and
 streams its GDS with the partition's layout merged in. The clock stage builds the tree of the plan by
 hand: a root buffer in the north band above the center column, trunks of
@@ -436,7 +449,7 @@ global-route parasitics made the router rebuild its grid for every new
 buffer, and did not finish in 45 minutes (runs T11 and T13). Run this way,
 the stage takes about an hour, a third of it in the first route.
 
-The routed top is then repaired in two stages. ``eco_repair`` extracts the
+The routed top is then repaired once. ``eco_repair`` extracts the
 routed wires with the platform's rules, reads the SPEF into both scenes and
 works with the fill removed and inside an incremental global route. It
 first takes off every hold buffer on a setup path within 150 ps of failing
@@ -459,9 +472,13 @@ Next it splits every net of the scan enable's tree whose loads lie on both
 sides of the partition row outside the center column, giving the loads
 across the row a ``BUFx4`` of their own. The top's placement now cuts that
 tree by band, so the step finds nothing on a newly placed top, but T29's
-placement left 19 such nets with up to 860 ps of slew at SS.
+placement left 19 such nets with up to 860 ps of slew at SS. It then
+serves the crossings of the partition row that the clock stage's and
+global route's repairs made, as placement does.
 
-The stage then repairs slew with buffers, the HB cells barred, and gives
+The stage then repairs slew with buffers, the HB cells barred, with a
+margin of 10% below the slew limit and 20% below the capacitance limit,
+since the eco route that follows routes every net again. It gives
 every new buffer a ``BUFx12f``'s drive, because the repair sizes it for a
 net that has no wire yet (a ``BUFx2`` drove 94.3 fF on T28). It repairs
 setup at SS by Vt swaps, sizing and pin swaps alone, so that the nets it
@@ -486,11 +503,11 @@ over the wires that it finds. Routing runs in a session of its own, since
 with the SPEF still loaded the process grew past 27 GB and was killed for
 memory.
 
-``eco2_repair`` and ``eco2`` then run the same two steps once more on the
-routed result of the first round, with its own extraction. The three reset
-hold buffers go in only in the first round. The second round sees the nets
-that the first one changed with their real wires, which the first round
-could only estimate.
+A second repair and eco route on the first one's result were part of the
+flow until run T38. On T34 that round took setup from -139.4 to -125.4 ps,
+and on T38 from -86.1 to -90.9 ps, for about two and a half hours of
+routing each time, so the flow ends with one round. Its scripts are in
+``flow/retired/``.
 
 A new or split net has no extracted parasitics during the repair, so its
 figures are estimates, and the final stage's extraction gives the figures

@@ -67,16 +67,13 @@ top-gds: $(TOP)/final.gds
 $(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl flow/common/hold_buffers.tcl
 $(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
 $(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
-$(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl flow/common/hold_buffers.tcl
-$(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
-$(TOP)/eco2_repair.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/eco2_repair.tcl flow/bhangra_vnm/eco_repair.tcl \
+$(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl flow/bhangra_vnm/crossing.tcl \
   flow/common/hold_buffers.tcl
-$(TOP)/eco2.stamp: $(TOP)/eco2_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco2.tcl flow/bhangra_vnm/eco.tcl
-$(TOP)/final.stamp: $(TOP)/eco2.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
+$(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
+$(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 
 $(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)
 $(TOP)/eco.odb: private override THREADS := $(ROUTE_THREADS)
-$(TOP)/eco2.odb: private override THREADS := $(ROUTE_THREADS)
 
 # Draw the routed top
 $(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl

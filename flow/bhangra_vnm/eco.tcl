@@ -1,9 +1,7 @@
 # Top detailed routing after the timing repair
 
 source flow/bhangra_vnm/setup.tcl
-if {![info exists route_name]} {
-    set route_name eco
-}
+set route_name eco
 read_stage ${route_name}_repair
 
 # Take the wires off every signal net and route the whole top again on the

@@ -4,6 +4,7 @@ source flow/bhangra_vnm/setup.tcl
 source flow/common/corners.tcl
 source flow/common/backend_report.tcl
 source flow/common/hold_buffers.tcl
+source flow/bhangra_vnm/crossing.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view
@@ -11,13 +12,9 @@ read_liberty -corner fast ${block_libs}_FF.lib
 set fast_libs [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
 define_scene fast -mode default -liberty $fast_libs
 
-# Repair the detailed route, and in a second round the first repair's route
-if {![info exists repair_round]} {
-    set repair_round 1
-}
-set repair_input [expr {$repair_round == 1 ? "droute" : "eco"}]
-set repair_name [expr {$repair_round == 1 ? "eco" : "eco2"}]
-read_stage $repair_input
+# Repair the detailed route
+set repair_name eco
+read_stage droute
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -189,8 +186,17 @@ puts "flow: $split nets of the scan enable's tree split at the partition row"
 
 # Repair slew with buffers, which the don't-use list keeps from the HB
 # cells. On T25's route, with HB cells free, an HB1xp67 became a wire
-# repeater and drove 85 fF with 1.6 ns of slew.
-repair_design
+# repeater and drove 85 fF with 1.6 ns of slew. The eco route that follows
+# routes every net again, so the repair keeps a margin below the slew and
+# capacitance limits: the second repair of T38 left 353 slew misses in its
+# estimate and its route read 373, with one capacitance miss, the band
+# register rx_upd_way_free_slot[1] driving 51.5 fF against 46.08 fF.
+# Before it, serve the crossings of the partition row that the earlier
+# repairs made (flow/bhangra_vnm/crossing.tcl), so that the repair sees
+# the far band's loads behind their own buffer.
+lassign [serve_crossings crossing_eco_] served from_column moved
+puts "flow: $served nets cross the partition row, $from_column of them from the column; $moved loads moved"
+repair_design -slew_margin 10 -cap_margin 20
 puts "flow: design repaired [clock format [clock seconds] -format %T]"
 
 # Give every new slew buffer a BUFx12f's drive. The repair sizes a new
@@ -304,19 +310,16 @@ puts "flow: max slew violations [sta::max_slew_violation_count]"
 # shift mode the port's hold is timed against the first stage's late clock
 # branch, and T16 missed it by 87.9 ps at SS and 50.7 ps at FF. The func
 # mode bounds only the wire's maximum delay, so its hold repair never sees
-# the path. Each HB4xp67 adds about 52 ps at SS and 29 ps at FF. The
-# second round finds them in place.
-if {$repair_round == 1} {
-    set reset_capture [get_pins u_core_reset_sync.stage1*/D]
-    set location [lmap coordinate [[$block findInst [get_name [get_cells -of_objects $reset_capture]]] getLocation] {
-        expr {double($coordinate) / $micron}
-    }]
-    foreach stage {0 1 2} {
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_capture -location $location \
-            -buffer_name reset_hold_$stage -net_name reset_hold_net_$stage
-    }
-    puts "flow: three hold buffers ahead of [get_full_name $reset_capture]"
+# the path. Each HB4xp67 adds about 52 ps at SS and 29 ps at FF.
+set reset_capture [get_pins u_core_reset_sync.stage1*/D]
+set location [lmap coordinate [[$block findInst [get_name [get_cells -of_objects $reset_capture]]] getLocation] {
+    expr {double($coordinate) / $micron}
+}]
+foreach stage {0 1 2} {
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $reset_capture -location $location \
+        -buffer_name reset_hold_$stage -net_name reset_hold_net_$stage
 }
+puts "flow: three hold buffers ahead of [get_full_name $reset_capture]"
 
 # Lock the cells that the repair left alone, so that legalizing moves only
 # new and resized cells

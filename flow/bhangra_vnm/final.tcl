@@ -1,7 +1,7 @@
 # Top final views and reports
 
 source flow/bhangra_vnm/setup.tcl
-read_stage eco2
+read_stage eco
 
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches

@@ -5,6 +5,7 @@ source flow/common/report.tcl
 source flow/common/stitch.tcl
 source flow/common/vt.tcl
 source flow/common/fanout.tcl
+source flow/bhangra_vnm/crossing.tcl
 read_stage pins
 read_sdc $func_sdc
 
@@ -252,6 +253,13 @@ foreach inst [$block getInsts] {
 }
 buffer_by_location scan_en BUFx4_ASAP7_75t_L 24 [expr {($row_south + $row_north) / 2}]
 
+# Legalize, and serve each crossing of the partition row by a buffer in the
+# far band (flow/bhangra_vnm/crossing.tcl). Global placement leaves some
+# cells over the partitions, which only legalizing puts in a band.
+detailed_placement -max_displacement {200 70}
+lassign [serve_crossings crossing_place_] served from_column moved
+puts "flow: $served nets cross the partition row, $from_column of them from the column; $moved loads behind a buffer in their band"
+
 # Buffer the ports and repair slew, capacitance and fanout. The partition
 # views carry no slew limit on their pins, so long nets into them are
 # buffered by length.
@@ -263,6 +271,16 @@ repair_design -max_wire_length 200
 # over the partitions, up to 62 um from the nearest row, so the legalizer may
 # move cells further than its default.
 detailed_placement -max_displacement {200 70}
+
+# Serve the crossings that the repair's legalized buffers made, and repair
+# the nets behind the new buffers
+lassign [serve_crossings crossing_repair_] served from_column moved
+puts "flow: $served nets cross the partition row after repair, $from_column of them from the column; $moved loads moved"
+if {$served} {
+    estimate_parasitics -placement
+    repair_design -max_wire_length 200
+    detailed_placement -max_displacement {200 70}
+}
 estimate_parasitics -placement
 puts "flow: design repaired [clock format [clock seconds] -format %T]"
 
@@ -275,8 +293,15 @@ puts "flow: setup repaired [clock format [clock seconds] -format %T]"
 estimate_parasitics -placement
 limit_slvt 0.30
 
-# Legalize again, and tie the new cells to the supplies
+# Legalize again, serve the crossings that setup repair made, and tie the
+# new cells to the supplies
 detailed_placement -max_displacement {200 70}
+lassign [serve_crossings crossing_final_] served from_column moved
+puts "flow: $served nets cross the partition row after setup repair; $moved loads moved"
+if {$served} {
+    detailed_placement -max_displacement {200 70}
+}
+puts "flow: [lindex [serve_crossings crossing_check_ 1] 0] nets left crossing the partition row"
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
