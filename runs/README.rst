@@ -552,3 +552,17 @@ while it ran.
      - 61,076 cells, 68.32% placed, SLVT 23.2%; 1,627 and 206 cells
        changed by the two routed repairs; 69,295 cells final, SLVT 20.9%
      - ac5c215 with the make flow of 0c5d7b1
+   * - `T39 <T39-row-crossings.rst>`_
+     - bhangra_vnm
+     - global routes (whole top from synthesis with make, RTL of ac5c215,
+       buffers at the partition row's crossings, one routed repair)
+     - 0 placed (worst +4.19); +1.2 after the tree; -37.9 on the global
+       routes
+     - 0 placed; 0 after the tree; -1.51 ns on the global routes
+     - +13.25 (SS) placed; +9.4 (FF) after the tree; +3.8 (FF), -2.6 (SS)
+       on the global routes
+     - 0
+     - not routed yet
+     - 62,275 cells, 68.40% placed, SLVT 23.1%; 75,897, 69.00% after
+       global routing
+     - ac5c215 with the make flow of de6dc2d

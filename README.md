@@ -56,8 +56,19 @@ e4f838e) read the same setup miss on 30 endpoints in func at SS, hold
 passing in both modes at every corner, 373 slew misses and one
 capacitance miss at SS, and was stopped before its last four checks. Its
 whole `signoff` run has not been run yet, so the top's sign-off figures
-below are still T34's. The open
-items are listed below and in `signoff/pending`.
+below are still T34's.
+
+Run T39 lays the top out again on the same RTL with the flow of commit
+de6dc2d (`runs/T39-row-crossings.rst`), which serves every net that crosses
+the partition row outside the column by a buffer in the far band
+(`flow/bhangra_vnm/crossing.tcl`), sizes the routed repair with a margin
+below the slew and capacitance limits, and ends after one routed repair.
+The second routed repair and its eco route of T34 and T38 are kept in
+`flow/retired/` and run from a checkout of commit b9a988d. T39 has reached
+the global routes; its detailed route, routed repair, final database and
+sign-off are still to come, so `make top-final` builds a flow whose final
+database nobody has timed or checked yet. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -154,14 +165,19 @@ run repeats exactly. The top's hand-off views are written to
   and run from a checkout of commit 8f73545.
 - `electrical`: 308 slew misses at SS on T34's final database, on the RX
   request crossbar's update repeaters, whose data wires cross the partition
-  row from the north band, where no buffer can stand.
+  row from the north band, where no buffer can stand. T38's final database
+  reads 373 and one capacitance miss. T39's placement serves those
+  crossings by buffers in the far band (placed: 258 slew misses on the
+  estimate, against 470 on T38); whether its final database meets the
+  limits is not yet known.
 - T34's repair stages were run by hand on T33's route, and its first
-  round used the scripts of commit 88e1688. The make flow runs both rounds
-  with the scripts of ce653fa, as T38 does.
+  round used the scripts of commit 88e1688. T38 ran both rounds with the
+  make flow of 0c5d7b1. The make flow now runs one round (T39).
 - The eco route slows down in the densest spots, at the two ends of the
   center column (75 to 86% of cell area in 10 um bins). T29's eco route did
   not converge there.
 - `make signoff` has not yet run to its end in one piece. From an empty
-  build folder it needs about 11 hours, longer than a working session.
+  build folder it needed about 11 hours with two routed repairs, longer
+  than a working session; one round saves about two and a half.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
