@@ -554,15 +554,18 @@ while it ran.
      - ac5c215 with the make flow of 0c5d7b1
    * - `T39 <T39-row-crossings.rst>`_
      - bhangra_vnm
-     - global routes (whole top from synthesis with make, RTL of ac5c215,
-       buffers at the partition row's crossings, one routed repair)
+     - detailed route and routed repair; eco route stopped by the end of
+       a session at 336 violations (whole top from synthesis with make,
+       RTL of ac5c215, buffers at the partition row's crossings, one
+       routed repair)
      - 0 placed (worst +4.19); +1.2 after the tree; -37.9 on the global
-       routes
+       routes; -187.5 routed; +10.1 estimated after the routed repair
      - 0 placed; 0 after the tree; -1.51 ns on the global routes
      - +13.25 (SS) placed; +9.4 (FF) after the tree; +3.8 (FF), -2.6 (SS)
-       on the global routes
+       on the global routes; -7.5 (FF) routed; +5.3 (FF) estimated after
+       the routed repair
      - 0
-     - not routed yet
+     - 0 (router, detailed route); eco route not finished
      - 62,275 cells, 68.40% placed, SLVT 23.1%; 75,897, 69.00% after
-       global routing
+       global routing; 2,588 cells changed by the routed repair
      - ac5c215 with the make flow of de6dc2d

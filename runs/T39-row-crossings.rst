@@ -100,11 +100,55 @@ T38 read -73.8 ps (TNS -1.38 ns), 908 slew misses and 74,920 cells at this
 stage. The worst paths were not read in this session beyond the first
 entry of ``groute_paths.txt``.
 
-Not finished
-------------
+Detailed route and routed repair
+--------------------------------
 
-The session's landing time came before the detailed route could end, so
-it was not started. T39 has no routed database, final database, GDS,
-views or sign-off run, and the figures above are placement and global
-route estimates. If the build folder survives, ``make top-final`` goes on
-from ``groute.odb``.
+Detailed routing on eight threads took 1 hour 59 minutes (21:01 to 23:01)
+and ended with 0 violations. The routed repair (``eco_repair``, four
+threads, 37 minutes) read the route's extraction and edited it::
+
+    flow: eco_routed slow: worst setup -187.5 ps, worst hold 5.0 ps
+    flow: eco_routed fast: worst setup 156.2 ps, worst hold -7.5 ps
+    flow: 278 of 1172 hold buffers on setup paths within 150 ps taken off
+    flow: 2 hold cells with moved loads given a buffer's drive
+    flow: 5 loads of 4 hold buffers moved ahead of them
+    flow: 0 nets of the scan enable's tree split at the partition row
+    flow: 7 nets cross the partition row, 5 of them from the column; 8 loads moved
+    flow: 661 new slew buffers given a BUFx12f's drive
+    flow: 1422 pads at 672 hold endpoints, 0 declined for setup
+    flow: eco_repaired slow: worst setup 10.1 ps, worst hold 24.8 ps
+    flow: eco_repaired fast: worst setup 154.7 ps, worst hold 5.3 ps
+    flow: max slew violations 68
+    flow: 2588 cells changed, 4476 nets to route again
+
+T38's route read -137.1 ps here and its first repair estimated +10.3 ps
+with 324 new slew buffers. The repaired figures are estimates, since new
+and changed nets have no wires yet; the count of 68 slew misses is taken
+against the limit itself on that estimate (T38's second repair: 353).
+
+Eco route, not finished
+-----------------------
+
+The eco route started at 23:38 on eight threads and took the wires off
+all 66,173 signal nets. Its first pass and optimization iterations went
+as T38's did, but the later iterations slowed down on one spot::
+
+    iteration 9:  487 violations (5 minutes)
+    iteration 10: 432 violations (8 minutes)
+    iteration 11: 336 violations (12 minutes)
+
+In the router's report after iteration 10, 316 of the 432 violations lay
+in one 20 um square at the south end of the center column (x 580 to
+600 um, y 20 to 40 um), mostly end-of-line keep-outs and shorts on M2 and
+M3, and 104 more at its north end (x 600 to 640 um, y 140 to 180 um). A
+count on ``eco_repair.odb`` found 625 um2 of cells in the 30 um square
+around the south spot (69%), among them 539 scan flops of the RX
+partitions' taps, 360 HB2xp67 hold cells from the global-route stage and
+138 BUFx12f repeaters. These are the spots where T29's eco route did not
+converge either.
+
+The session's landing time came before the eco route could end, and the
+end of the session ends the run. T39 therefore has no final database,
+GDS, views or sign-off run, and every figure above is an estimate or the
+router's own count. If the build folder survives, ``make top-final`` goes
+on from ``eco_repair.odb``.
