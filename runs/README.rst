@@ -555,7 +555,7 @@ while it ran.
    * - `T39 <T39-row-crossings.rst>`_
      - bhangra_vnm
      - detailed route and routed repair; eco route stopped by the end of
-       a session at 336 violations (whole top from synthesis with make,
+       a session at 214 violations (whole top from synthesis with make,
        RTL of ac5c215, buffers at the partition row's crossings, one
        routed repair)
      - 0 placed (worst +4.19); +1.2 after the tree; -37.9 on the global

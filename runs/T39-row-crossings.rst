@@ -136,6 +136,8 @@ as T38's did, but the later iterations slowed down on one spot::
     iteration 9:  487 violations (5 minutes)
     iteration 10: 432 violations (8 minutes)
     iteration 11: 336 violations (12 minutes)
+    iteration 12: 267 violations (16 minutes)
+    iteration 13: 214 violations (22 minutes)
 
 In the router's report after iteration 10, 316 of the 432 violations lay
 in one 20 um square at the south end of the center column (x 580 to
@@ -147,8 +149,8 @@ partitions' taps, 360 HB2xp67 hold cells from the global-route stage and
 138 BUFx12f repeaters. These are the spots where T29's eco route did not
 converge either.
 
-The session's landing time came before the eco route could end, and the
-end of the session ends the run. T39 therefore has no final database,
+The run was stopped at 02:57, in its 14th iteration, since the session's
+landing time had come and the end of the session ends the run. T39 therefore has no final database,
 GDS, views or sign-off run, and every figure above is an estimate or the
 router's own count. If the build folder survives, ``make top-final`` goes
 on from ``eco_repair.odb``.

@@ -66,7 +66,7 @@ below the slew and capacitance limits, and ends after one routed repair.
 The second routed repair and its eco route of T34 and T38 are kept in
 `flow/retired/` and run from a checkout of commit b9a988d. T39 has been
 routed (0 router violations) and repaired on its route, and its eco route
-was stopped by the end of a session at 336 violations, most of them at the
+was stopped at the end of a session at 214 violations, most of them at the
 south end of the center column; its final database and sign-off are still
 to come, so `make top-final` builds a flow whose final database nobody has
 timed or checked yet. The open items are listed below
@@ -177,8 +177,8 @@ run repeats exactly. The top's hand-off views are written to
   make flow of 0c5d7b1. The make flow now runs one round (T39).
 - The eco route slows down in the densest spots, at the two ends of the
   center column (75 to 86% of cell area in 10 um bins). T29's eco route did
-  not converge there, and T39's still had 336 violations there after its
-  11th iteration, when the session ended.
+  not converge there, and T39's still had 214 violations after its 13th
+  iteration, when the session ended, most of them there.
 - `make signoff` has not yet run to its end in one piece. From an empty
   build folder it needed about 11 hours with two routed repairs, longer
   than a working session; one round saves about two and a half.
