@@ -65,6 +65,9 @@ start partition_function signoff_step "$OUT/partition_function" signoff/vnm_part
 start top_function signoff_step "$OUT/top_function" signoff/bhangra_vnm.toml \
     --only lock,design,bench,coverage,mutants --out "$OUT/bhangra_vnm" -j "$JOBS"
 
+# One-line RTL faults that the top bench must catch
+start bench_faults python3 scripts/bench_faults.py --out "$OUT/bench_faults" --jobs "$JOBS"
+
 # Partition through placement with its checks, and the top's netlist
 make ci-flow THREADS="$JOBS" > "$OUT/flow.log" 2>&1
 record flow $?
@@ -81,6 +84,7 @@ record top_early $?
 
 finish partition_function
 finish top_function
+finish bench_faults
 
 echo "test: summary $(date +%T)"
 for name in "${failures[@]}"; do

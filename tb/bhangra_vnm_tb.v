@@ -21,6 +21,7 @@ module bhangra_vnm_tb;
     localparam FAULT_SET = 576;
     localparam LOG_SET = 896;
     localparam PAIR_SET = 928;
+    localparam CHAIN_SET = 960;
 
     // Hash polynomials, identifier and reset seed
     localparam [31:0] POLY0 = 32'h1EDC6F41;
@@ -366,11 +367,26 @@ module bhangra_vnm_tb;
     reg [7:0] result_sequence;
     reg [31:0] search_word;
 
+    // Set by a delete command, which queues background retries that may move
+    // a stash resident into a bucket; cleared by a clean clear of the table,
+    // or by a test that waits 1,000 clk cycles with no command, within which
+    // the interface document has the retry pass end
+    reg retry_possible [0:1];
+    integer placement_checks;
+
+    // Place of the key that the last search found
+    reg search_found;
+    reg search_in_stash;
+    integer search_way;
+    integer search_slot;
+
     // Subspaces of key differences that keep buckets
     reg [31:0] basis_both [0:31];
     reg [31:0] basis_way0 [0:31];
+    reg [31:0] basis_way1 [0:31];
     integer rank_both;
     integer rank_way0;
+    integer rank_way1;
 
     // Hsiao columns, data bits then check bits
     reg [6:0] hsiao_column [0:63];
@@ -519,6 +535,17 @@ module bhangra_vnm_tb;
             for (position = 0; position < rank_way0; position = position + 1)
                 if (pick[position])
                     span_way0 = span_way0 ^ basis_way0[position];
+        end
+    endfunction
+
+    function [31:0] span_way1;
+        input [31:0] pick;
+        integer position;
+        begin
+            span_way1 = 32'h0;
+            for (position = 0; position < rank_way1; position = position + 1)
+                if (pick[position])
+                    span_way1 = span_way1 ^ basis_way1[position];
         end
     endfunction
 
@@ -1315,6 +1342,8 @@ module bhangra_vnm_tb;
             epoch = reset_epoch;
             unknown_table = stage_table;
             unknown_index = stage_index;
+            if (op == OP_DELETE)
+                retry_possible[table_index] = 1'b1;
             apb_transfer(1'b1, REG_CMD, {23'h0, table_index[0], 5'h0, op[2:0]});
             command_clean = 1'b0;
             if (reset_epoch != epoch) begin
@@ -1335,6 +1364,8 @@ module bhangra_vnm_tb;
                 close_window(1'b1);
                 command_clean = 1'b1;
                 sequence_model = sequence_model + 1;
+                if (op == OP_CLEAR && reset_epoch == epoch)
+                    retry_possible[table_index] = 1'b0;
             end
         end
     endtask
@@ -1484,6 +1515,77 @@ module bhangra_vnm_tb;
                         end
                     end
                 end
+
+                // After a relocation, search the key and compare its place with the one reported
+                if (result_status == STATUS_INSERTED && result_kicks != 0 && !tolerant && flips == 0
+                    && !bad_seen[table_index] && !skip_results)
+                    check_relocated_place(table_index, index);
+                end
+            end
+        end
+    endtask
+
+    // A relocated key is where the insert reported it. A key in a bucket moves
+    // only by a later insert's kick, so the search that follows must find it in
+    // the same way, bucket and slot. A key in the stash can leave it only by a
+    // background retry, which only a delete queues.
+    task check_relocated_place;
+        input integer table_index;
+        input integer index;
+        reg [31:0] key;
+        reg [10:0] place;
+        reg claim_in_stash;
+        integer claim_way;
+        integer claim_slot;
+        integer claim_bucket;
+        integer epoch;
+        reg [31:0] saved_word;
+        reg searched;
+        begin
+            epoch = reset_epoch;
+            key = pool_key[table_index * POOL + index];
+            claim_in_stash = result_in_stash;
+            claim_way = result_way;
+            claim_slot = result_slot;
+            claim_bucket = result_bucket;
+            if (!claim_in_stash) begin
+                place = place_of(table_index, claim_way, key);
+                if (claim_way > 1 || claim_bucket != place[7:0]) begin
+                    $display("ERROR %0t: relocating insert of %h reports way %0d bucket %h, the key hashes to bucket %h there",
+                             $time, key, claim_way, claim_bucket, place[7:0]);
+                    note_error;
+                end
+            end
+            saved_word = result_word;
+            serve_table_search(table_index, index);
+            searched = command_clean && result_ok && reset_epoch == epoch && !tolerant;
+
+            // Give the caller the insert's result again
+            result_word = saved_word;
+            result_status = saved_word[3:0];
+            result_in_stash = saved_word[4];
+            result_way = saved_word[9:8];
+            result_slot = saved_word[11:10];
+            result_bucket = saved_word[19:12];
+            result_kicks = saved_word[23:20];
+            result_sequence = saved_word[31:24];
+            if (searched) begin
+                placement_checks = placement_checks + 1;
+                if (!search_found) begin
+                    $display("ERROR %0t: relocating insert of %h reported status %0d, a search then misses the key", $time, key, STATUS_INSERTED);
+                    note_error;
+                end else if (!claim_in_stash && (search_in_stash || search_way != claim_way || search_slot != claim_slot)) begin
+                    $display("ERROR %0t: relocating insert of %h reports way %0d slot %0d, a search then finds stash %b way %0d slot %0d",
+                             $time, key, claim_way, claim_slot, search_in_stash, search_way, search_slot);
+                    note_error;
+                end else if (claim_in_stash && !search_in_stash && !retry_possible[table_index]) begin
+                    $display("ERROR %0t: relocating insert of %h reports the stash, a search then finds way %0d slot %0d with no retry queued",
+                             $time, key, search_way, search_slot);
+                    note_error;
+                end else if (claim_in_stash && (claim_way != 0 || claim_slot != 0 || claim_bucket != 0)) begin
+                    $display("ERROR %0t: relocating insert of %h reports the stash with way %0d slot %0d bucket %h, expected zeros",
+                             $time, key, claim_way, claim_slot, claim_bucket);
+                    note_error;
                 end
             end
         end
@@ -1528,11 +1630,6 @@ module bhangra_vnm_tb;
     endtask
 
     // Search, leaving the place found in search_* for the caller
-    reg search_found;
-    reg search_in_stash;
-    integer search_way;
-    integer search_slot;
-
     task serve_table_search;
         input integer table_index;
         input integer index;
@@ -2779,6 +2876,80 @@ module bhangra_vnm_tb;
         end
     endtask
 
+    // A kick chain of two steps that ends in a free slot. The four keys P of
+    // N's way 0 bucket A share way 1 bucket E. E holds four keys Q whose way 0
+    // bucket D has one free slot, and N's way 1 bucket B holds four keys S that
+    // share A and B with N. N takes A's victim slot, that victim takes E's
+    // victim slot, and E's victim settles in D, so N stays in A, the stash ends
+    // empty and the insert reports N in way 0 of bucket A after two kicks.
+    task kick_chain_settle;
+        input integer table_index;
+        integer index;
+        reg [31:0] key_n;
+        reg [31:0] key_p;
+        reg [31:0] key_q;
+        reg [10:0] place_a;
+        reg [10:0] place_b;
+        reg [10:0] place_d;
+        reg [10:0] place_e;
+        reg fits;
+        begin
+            table_clear(table_index);
+            find_kernel(table_index, 20'hFFFFF, 0);
+            find_kernel(table_index, 20'h003FF, 1);
+            find_kernel(table_index, 20'hFFC00, 2);
+            fits = 1'b0;
+            while (!fits) begin
+                key_n = $urandom & key_mask(table_index);
+                key_p = key_n ^ span_way0($urandom);
+                key_q = key_p ^ span_way1($urandom);
+                place_a = place_of(table_index, 0, key_n);
+                place_b = place_of(table_index, 1, key_n);
+                place_d = place_of(table_index, 0, key_q);
+                place_e = place_of(table_index, 1, key_p);
+                fits = place_d != place_a && place_e != place_b && !key_taken(table_index, key_n);
+                for (index = 0; index < 8; index = index + 1)
+                    if (key_taken(table_index, key_q ^ span_both(index))
+                        || (index < 4 && key_taken(table_index, key_p ^ span_both(index)))
+                        || (index < 4 && key_taken(table_index, key_n ^ span_both(index + 1))))
+                        fits = 1'b0;
+            end
+            for (index = 0; index < 8; index = index + 1)
+                pool_key[table_index * POOL + CHAIN_SET + index] = key_q ^ span_both(index);
+            for (index = 0; index < 4; index = index + 1) begin
+                pool_key[table_index * POOL + CHAIN_SET + 8 + index] = key_p ^ span_both(index);
+                pool_key[table_index * POOL + CHAIN_SET + 12 + index] = key_n ^ span_both(index + 1);
+            end
+            pool_key[table_index * POOL + CHAIN_SET + 16] = key_n;
+
+            // Q fills D and then E, and one slot of D is freed; the retry pass
+            // of the delete ends within 1,000 cycles with no command after it
+            for (index = 0; index < 8; index = index + 1)
+                table_insert(table_index, CHAIN_SET + index, $urandom, 0, 0);
+            table_delete(table_index, CHAIN_SET);
+            repeat (1100) @(posedge clk);
+            retry_possible[table_index] = 1'b0;
+
+            // P fills A, and S fills B
+            for (index = 8; index < 16; index = index + 1)
+                table_insert(table_index, CHAIN_SET + index, $urandom, 0, 0);
+            table_insert(table_index, CHAIN_SET + 16, $urandom, 2, 2);
+            check_status(STATUS_INSERTED, "kick chain");
+            if (result_status == STATUS_INSERTED
+                && (result_in_stash || result_way != 0 || result_bucket != place_a[7:0])) begin
+                $display("ERROR %0t: two kicks that end in a free slot: insert of %h reports stash %b way %0d bucket %h, expected way 0 bucket %h",
+                         $time, key_n, result_in_stash, result_way, result_bucket, place_a[7:0]);
+                note_error;
+            end
+            read_stash(table_index);
+            if (stash_seen != 0) begin
+                $display("ERROR %0t: two kicks that end in a free slot leave STASH_COUNT %0d, expected 0", $time, stash_seen);
+                note_error;
+            end
+            table_clear(table_index);
+        end
+    endtask
+
     // A full stash: the seventeenth key of a bucket pair fails
     task relocation_full;
         integer index;
@@ -2849,6 +3020,9 @@ module bhangra_vnm_tb;
                 phase("a later kick succeeds, tx0 stalled");
                 relocation_traffic(0);
                 relocation_kick(table_index);
+                drain;
+                phase("two kicks that end in a free slot");
+                kick_chain_settle(table_index);
                 drain;
             end
             phase("a full stash, rx1 stalled");
@@ -4022,15 +4196,19 @@ module bhangra_vnm_tb;
                 if (!row_used[row]) begin
                     if (which == 0)
                         basis_both[count] = row_key[row];
-                    else
+                    else if (which == 1)
                         basis_way0[count] = row_key[row];
+                    else
+                        basis_way1[count] = row_key[row];
                     count = count + 1;
                 end
             end
             if (which == 0)
                 rank_both = count;
-            else
+            else if (which == 1)
                 rank_way0 = count;
+            else
+                rank_way1 = count;
         end
     endtask
 
@@ -4211,7 +4389,7 @@ module bhangra_vnm_tb;
         begin
             drain;
             if (errors == 0) begin
-                $display("%0t: %0s: done after %0d cycles", $time, test_name, cycle);
+                $display("%0t: %0s: done after %0d cycles, %0d relocated places searched", $time, test_name, cycle, placement_checks);
                 $display("BENCH PASS");
             end else begin
                 $display("%0t: %0s: %0d errors", $time, test_name, errors);
@@ -4306,6 +4484,9 @@ module bhangra_vnm_tb;
         ready_edges = 0;
         reset_epoch = 0;
         clearing = 1'b0;
+        retry_possible[0] = 1'b0;
+        retry_possible[1] = 1'b0;
+        placement_checks = 0;
         ready_back = 4'h0;
         apb_low_edges = 0;
         apb_high_edges = 0;
