@@ -21,6 +21,18 @@ Each response is checked against the states that its key held between the
 acceptance of the lookup and its response, which is what the ordering rules
 of the interface document allow. A watchdog ends every run.
 
+``CMD_RESULT``'s ``in_stash``, ``way``, ``bucket`` and ``slot`` are checked
+against the bench's model after every insert that moves no entry. After
+every insert that moves entries, where the model no longer knows the places,
+the bench searches the key at once: a key reported in a bucket must be its
+hash's bucket in that way and be found in that way and slot, and a key
+reported in the stash must be found in the stash, unless a delete has queued
+a retry pass since the table's last clear or since a wait of 1,000 ``clk``
+cycles with no command (the bound that the interface document gives for the
+pass). The search is skipped for an insert in a window where a reset may
+cut the transfer, for one whose write carries an injected error, for a table
+that holds an uncorrectable slot and in runs that do not read results.
+
 .. list-table::
    :header-rows: 1
 
@@ -39,7 +51,9 @@ of the interface document allow. A watchdog ends every run.
      - kicks under full traffic with one ``rsp_ready`` held low (DR-01),
        delete and replace of a key in the stash (DR-10), residents placed
        again after deletes (DR-02), nine keys that share both buckets
-       (DR-18)
+       (DR-18), and on each table a chain of exactly two kicks that ends in
+       a free slot, whose insert must report the new key in way 0 of its
+       bucket and leave the stash empty
    * - ``errors``
      - single-bit and double-bit errors through ``INJECT``, counters, the
        error log in every bank, an uncorrectable slot taken as free (DR-12),
@@ -77,9 +91,9 @@ Results
 -------
 
 The partition's figures come from ``make test`` on a clean clone of commit
-cde66db (13 minutes at four threads), and the top's from the same
-``signoff`` step on commit ac5c215 (three jobs, 16 minutes beside other
-runs).
+cde66db (13 minutes at four threads), and the top's from ``make test`` on a
+clean clone of commit 92d2793 (12 minutes in all at four threads; the top's
+11 bench runs took 31.8 s of simulation together).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +127,41 @@ The partition's whole sign-off runs P6 and P9 (``runs/P6-signoff-pass.rst``,
 ``runs/P9-routing-repair.rst``) also ran the partition bench on the
 synthesized and the routed netlist, from three random starts and from all
 ones, and every run passed.
+
+RTL faults that the bench must catch
+------------------------------------
+
+``tests/cases/bench_faults.txt`` lists one-line faults of the RTL that a
+bench run must catch, each with the runs that must show it.
+``scripts/bench_faults.py`` builds the top bench under Verilator on a copy
+of the RTL under ``build/``, once unchanged and once for each fault, with the
+project's own models of the macro and the clock gate (``sim/``) where the
+``signoff`` bench builds its cell models itself. The
+unchanged RTL must pass every named run, and each fault must make one of
+its runs print ``BENCH FAIL``. A line that does not hold the given text, a
+failed build, a run that ends without a verdict or runs out of its time
+fails the script. ``make test`` runs it (``make bench-faults`` alone), and
+``make bench-faults-selftest`` feeds it two bad inputs, each of which must
+fail it on its own line: an equivalent rewrite of the faulted line, which
+no run can tell apart, and a case whose line number no longer holds its
+text. On commit 92d2793 the self-test passed: the rewrite failed the script
+with "1 of 1 faults pass every named run" and the stale case with the text
+that line 901 holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - effect at the ports
+     - caught by
+   * - ``stash_note_inverted``: ``rtl/vnm_update_engine.v`` line 902,
+       ``if (victim_key == key)`` inverted
+     - after a chain of two or more kicks that leaves the new key in a
+       bucket, ``CMD_RESULT`` reports ``in_stash`` set and ``way``,
+       ``bucket`` and ``slot`` 0
+     - run ``relocation``: the two-kick chain on each table, and the
+       search after each relocating insert (``make test`` on a clean clone
+       of commit 92d2793; the unchanged RTL passes the same run)
 
 Gate-level scan and reset runs
 ------------------------------

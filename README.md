@@ -112,7 +112,8 @@ Debian package `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, both benches with coverage and mutants, the partition flow through placement with its checks, and the early sign-off of both levels |
+| `make test` | the CI run: model tests, both benches with coverage and mutants, the one-line RTL faults that the top bench must catch, the partition flow through placement with its checks, and the early sign-off of both levels |
+| `make bench-faults`, `make bench-faults-selftest` | each fault of `tests/cases/bench_faults.txt` on a copy of the RTL, which must fail a named bench run, and the fault check on its bad inputs |
 | `make partition`, `make top` | synthesis, floorplan, power grid, pins and placement of a level |
 | `make partition-final` | the partition's clock tree, routing, fill and GDS |
 | `make top-final` | the top's clock tree, routing, timing repair on the routed database, fill, GDS and hand-off views (abstract LEF, Liberty for SS, TT and FF, pin order), on the routed partition's views |
