@@ -125,7 +125,7 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_SETUP) flow/bhangra_vnm/floorplan.t
 $(TOP)/pdn.stamp: $(TOP)/floorplan.odb $(TOP_SETUP) flow/bhangra_vnm/pdn.tcl
 $(TOP)/pins.stamp: $(TOP)/pdn.odb $(TOP_SETUP) flow/bhangra_vnm/pins.tcl
 $(TOP)/place.stamp: $(TOP)/pins.odb $(TOP_SETUP) $(TOP_SDC) flow/bhangra_vnm/place.tcl flow/common/report.tcl flow/common/stitch.tcl flow/common/vt.tcl flow/common/fanout.tcl \
-  flow/bhangra_vnm/crossing.tcl
+  flow/bhangra_vnm/crossing.tcl flow/bhangra_vnm/density.tcl
 
 $(TOP)/%.odb: $(TOP)/%.stamp
 	$(call openroad_stage,bhangra_vnm,$*)

@@ -64,11 +64,12 @@ top-route: $(TOP)/droute.odb
 top-final: $(TOP)/final.gds $(TOP)/final.png top-views
 top-gds: $(TOP)/final.gds
 
-$(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl flow/common/hold_buffers.tcl
-$(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl
+$(TOP)/cts.stamp: $(TOP)/place.odb $(TOP_BACKEND) flow/bhangra_vnm/cts.tcl flow/bhangra_vnm/restitch.tcl flow/common/hold_buffers.tcl \
+  flow/bhangra_vnm/density.tcl
+$(TOP)/groute.stamp: $(TOP)/cts.odb $(TOP_BACKEND) flow/bhangra_vnm/groute.tcl flow/bhangra_vnm/density.tcl
 $(TOP)/droute.stamp: $(TOP)/groute.odb $(TOP_BACKEND) flow/bhangra_vnm/droute.tcl
 $(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_repair.tcl flow/bhangra_vnm/crossing.tcl \
-  flow/common/hold_buffers.tcl
+  flow/common/hold_buffers.tcl flow/bhangra_vnm/density.tcl
 $(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 

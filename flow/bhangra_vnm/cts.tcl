@@ -5,6 +5,7 @@ source flow/common/corners.tcl
 source flow/common/backend_report.tcl
 source flow/bhangra_vnm/restitch.tcl
 source flow/common/hold_buffers.tcl
+source flow/bhangra_vnm/density.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view. load_corners leaves the
@@ -13,6 +14,7 @@ read_liberty -corner fast ${block_libs}_FF.lib
 define_scene fast -mode default -liberty [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
 
 read_stage place
+set_cell_padding
 read_sdc $func_sdc
 
 # Price clock wires as M5, the layer the trunks are routed on
@@ -657,6 +659,7 @@ estimate_parasitics -placement
 # Report in the functional mode
 set_case_analysis 0 [get_ports scan_en]
 report_backend cts
+report_density cts
 report_clock_tree cts [get_ports -filter "direction == input" {tx* rx*}] [get_ports -filter "direction == output" {tx* rx*}]
 
 # Give each group's mean clock arrival beside that of all registers: the

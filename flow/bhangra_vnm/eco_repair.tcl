@@ -5,6 +5,7 @@ source flow/common/corners.tcl
 source flow/common/backend_report.tcl
 source flow/common/hold_buffers.tcl
 source flow/bhangra_vnm/crossing.tcl
+source flow/bhangra_vnm/density.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view
@@ -15,6 +16,7 @@ define_scene fast -mode default -liberty $fast_libs
 # Repair the detailed route
 set repair_name eco
 read_stage droute
+set_cell_padding
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -337,6 +339,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_density ${repair_name}_repair
 
 # Take the wires off every net that has a new, resized or moved cell on it,
 # or whose pins changed, as the input net of a removed hold buffer does

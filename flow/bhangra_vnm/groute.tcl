@@ -3,6 +3,7 @@
 source flow/bhangra_vnm/setup.tcl
 source flow/common/corners.tcl
 source flow/common/backend_report.tcl
+source flow/bhangra_vnm/density.tcl
 load_corners
 
 # Time the partitions at FF by their own fast view
@@ -10,6 +11,7 @@ read_liberty -corner fast ${block_libs}_FF.lib
 define_scene fast -mode default -liberty [lmap library [get_libs {*_FF_* fakeram_256x64 vnm_partition_FF}] {get_name $library}]
 
 read_stage cts
+set_cell_padding
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -69,6 +71,7 @@ global_connect
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 report_backend groute
+report_density groute
 report_clock_tree groute [get_ports -filter "direction == input" {tx* rx*}] [get_ports -filter "direction == output" {tx* rx*}]
 
 # Check antennas. The ASAP7 technology LEF has no antenna rules and the kit
