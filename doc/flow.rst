@@ -32,8 +32,10 @@ Running the flow
    * - ``check-flow``, ``check-floorplan``, ``check-platform``
      - one of the checks below, on what is built
 
-Every tool run uses ``THREADS`` threads (4 unless you set it), and a run
-repeats exactly at a fixed thread count. A stage is run again when the content
+Every tool run uses ``THREADS`` threads (4 unless you set it), but detailed
+routing, which runs on a pinned count whatever ``THREADS`` says: 8 for the
+partition (``ROUTE_THREADS``) and 12 for the top (``TOP_ROUTE_THREADS``). A
+run repeats exactly at a fixed thread count. A stage is run again when the content
 of one of its inputs changes, never for a new file date alone: each stage has a
 stamp file with the SHA-256 sums of its inputs, and the stamp is rewritten only
 when a sum differs. To rerun from a stage, edit its script or remove its

@@ -4,11 +4,13 @@
 
 BACKEND_COMMON := $(PARTITION_SETUP) $(PARTITION_SDC) flow/common/corners.tcl flow/common/backend_report.tcl
 
-# Detailed routing runs on its own pinned thread count, so that a rerun repeats.
-# The setting overrides a THREADS given on the command line, and is private,
+# Detailed routing runs on its own pinned thread count, so that a rerun repeats:
+# eight for the partition and twelve for the top, whose routes take about two
+# hours on eight. The setting overrides a THREADS given on the command line, and is private,
 # because make would otherwise pass it on to every stage that it builds on
 # the way.
 ROUTE_THREADS ?= 8
+TOP_ROUTE_THREADS ?= 12
 
 partition-cts: $(PARTITION)/cts.odb
 partition-route: $(PARTITION)/droute.odb
@@ -73,8 +75,8 @@ $(TOP)/eco_repair.stamp: $(TOP)/droute.odb $(TOP_BACKEND) flow/bhangra_vnm/eco_r
 $(TOP)/eco.stamp: $(TOP)/eco_repair.odb $(TOP_BACKEND) flow/bhangra_vnm/eco.tcl
 $(TOP)/final.stamp: $(TOP)/eco.odb $(TOP_BACKEND) flow/bhangra_vnm/final.tcl
 
-$(TOP)/droute.odb: private override THREADS := $(ROUTE_THREADS)
-$(TOP)/eco.odb: private override THREADS := $(ROUTE_THREADS)
+$(TOP)/droute.odb: private override THREADS := $(TOP_ROUTE_THREADS)
+$(TOP)/eco.odb: private override THREADS := $(TOP_ROUTE_THREADS)
 
 # Draw the routed top
 $(TOP)/final.png: $(TOP)/final.odb flow/common/image.tcl
