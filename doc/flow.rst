@@ -90,7 +90,16 @@ below 32% of the cells of each level, and ``cells.txt`` gives the share.
 Placement
 ---------
 
-Each level is placed globally at a target density of 0.60, then its scan
+Each level is placed globally at a target density of 0.60. The top pads
+every standard cell by two sites on each side in global placement and by
+one site in every legalization of the place, clock, global-route and
+routed repair stages (``flow/bhangra_vnm/density.tcl``), so that the cells
+that later stages add spread out instead of filling the last free sites at
+the two ends of the center column, where the result logic of both
+directions meets the bands and where the eco route of runs T29 and T39 did
+not converge. Each of those stages writes the cell area of every 10 um bin
+over its row area to ``STAGE_density.txt`` and logs the densest bins. Then
+its scan
 chains are stitched, its ties get a cell each, its ports are buffered, and
 ``repair_design`` fixes slew, capacitance and fanout before detailed
 placement. While placing and repairing, ``scan_en`` and ``test_mode`` are left
@@ -496,8 +505,7 @@ clock branch, which the functional repair never sees. It saves the database
 with the new global routes.
 
 ``eco`` then takes the wires off every signal net and routes the whole top
-again in detail (80 to 125 minutes on eight threads). Its last iterations
-run on one thread in the densest spot, at the ends of the center column. With the old wires
+again in detail. With the old wires
 kept on the untouched nets, the router counted 2.9 million violations at
 60% of its first pass on T16, and 128,150 at 10% on T28, whose repair moved
 no untouched cell, because a new session routes every net on its guides
