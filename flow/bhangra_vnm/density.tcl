@@ -1,17 +1,32 @@
 # Local cell density of the top
 
-# Keep free sites beside every standard cell, so that the cells which the
-# clock, global-route and routed repair stages add spread out instead of
-# filling the last free sites at the two ends of the center column, where
-# the eco route could not clear its violations (run T39). Global placement
-# pads each side by two sites (global_placement -pad_left 2 -pad_right 2 in
-# the place stage), and every legalization by one. On the top's netlist the
-# densest 10 um bin after global placement then reads 50.9% of cell area,
-# against 64.6% without padding, and the column's ends are no longer the
-# densest bins (run T40). The setting is not stored in the database: each
-# stage that legalizes calls this after reading its database.
+# Keep free sites beside every standard cell in every legalization of the
+# place, clock, global-route and routed repair stages: one on each side of
+# every cell, and two beside the kit's hold buffers (HB*), the most numerous
+# of the cells that the later stages add. The cells that those stages add
+# then spread out instead of filling the last free sites at the two ends of
+# the center column, where the eco route of runs T29 and T39 could not clear
+# its violations (T39: 360 HB2xp67 among 69% of cell area in the 30 um square
+# at the south end). Global placement itself is not padded: padded by one or
+# two sites, it moved the TX reorder buffer's entry writes into the column's
+# north-west corner beside the stacked result registers, and global routing
+# overflowed there (run T40). The setting is not stored in the database, and
+# check_placement checks it: each stage that legalizes calls this after
+# reading its database, ahead of its first legalization.
 proc set_cell_padding {} {
     set_placement_padding -global -left 1 -right 1
+    set hold_cells {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match HB* [$master getName]]} {
+                lappend hold_cells [$master getName]
+            }
+        }
+    }
+    if {![llength $hold_cells]} {
+        error "set_cell_padding: no hold buffer in the libraries"
+    }
+    set_placement_padding -masters $hold_cells -left 2 -right 2
 }
 
 # Report the cell area of each 10 um bin over the row area in it, with the

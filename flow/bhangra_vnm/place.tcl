@@ -8,7 +8,6 @@ source flow/common/fanout.tcl
 source flow/bhangra_vnm/crossing.tcl
 source flow/bhangra_vnm/density.tcl
 read_stage pins
-set_cell_padding
 read_sdc $func_sdc
 
 # Leave the scan enable and test mode free while placing and repairing. Under
@@ -19,12 +18,13 @@ unset_case_analysis [get_ports test_mode]
 # Place globally. The top is placed for wire length: with -timing_driven the
 # placer's own repair_design rounds took over 20 minutes at 55,000 cells.
 # The scan enable and the tie on the scan inputs reach every flop, so repair
-# leaves them alone until the chains exist. Each cell is padded by two sites
-# on each side (flow/bhangra_vnm/density.tcl).
+# leaves them alone until the chains exist. Global placement is not padded,
+# and every legalization from here on is (flow/bhangra_vnm/density.tcl).
 set_dont_touch [get_nets {scan_en scan_tie_low}]
-global_placement -density 0.60 -pad_left 2 -pad_right 2
+global_placement -density 0.60
 puts "flow: placed globally [clock format [clock seconds] -format %T]"
 report_density global
+set_cell_padding
 unset_dont_touch [get_nets {scan_en scan_tie_low}]
 
 # Move the response crossbar's result registers into the center column, at
