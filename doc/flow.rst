@@ -90,14 +90,17 @@ below 32% of the cells of each level, and ``cells.txt`` gives the share.
 Placement
 ---------
 
-Each level is placed globally at a target density of 0.60. The top pads
-every standard cell by two sites on each side in global placement and by
-one site in every legalization of the place, clock, global-route and
-routed repair stages (``flow/bhangra_vnm/density.tcl``), so that the cells
-that later stages add spread out instead of filling the last free sites at
-the two ends of the center column, where the result logic of both
-directions meets the bands and where the eco route of runs T29 and T39 did
-not converge. Each of those stages writes the cell area of every 10 um bin
+Each level is placed globally at a target density of 0.60. Every
+legalization of the top after global placement, in the place, clock,
+global-route and routed repair stages, keeps one free site on each side of
+every standard cell and two beside the kit's hold buffers
+(``flow/bhangra_vnm/density.tcl``), so that the cells that later stages
+add spread out instead of filling the last free sites at the two ends of
+the center column, where the result logic of both directions meets the
+bands and where the eco routes of runs T29 and T39 did not converge.
+Global placement itself is not padded: padded, it moved the TX reorder
+buffer's entry writes into the column's north-west corner, and global
+routing overflowed there (run T40). Each of those stages writes the cell area of every 10 um bin
 over its row area to ``STAGE_density.txt`` and logs the densest bins. Then
 its scan
 chains are stitched, its ties get a cell each, its ports are buffered, and

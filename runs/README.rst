@@ -569,3 +569,18 @@ while it ran.
      - 62,275 cells, 68.40% placed, SLVT 23.1%; 75,897, 69.00% after
        global routing; 2,588 cells changed by the routed repair
      - ac5c215 with the make flow of de6dc2d
+   * - `T40 <T40-cell-padding.rst>`_
+     - bhangra_vnm
+     - global route, stopped after its first route (global placement
+       padded by two sites a side; overflow at the column's north-west
+       corner)
+     - -0.10 placed; +5.0 after the tree; -183.0 on the first global
+       routes
+     - -0.10 placed; 0 after the tree
+     - +13.13 (SS) placed; +10.0 (FF) after the tree; +2.6 on the first
+       global routes
+     - 0 after 47 extra iterations (872 after ten, in a scratch route of
+       the clock tree's database)
+     - not routed
+     - 62,410 cells, 68.41% placed; 73,020, 68.91% after the tree
+     - ac5c215 with the make flow of d2dc5bd

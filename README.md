@@ -19,58 +19,42 @@ and scaled down.
 **The design is not signed off.** The RTL, the testbenches, the constraints
 and the flow exist at full size. The RTL was frozen at commit 5be8f1f and
 has changed six times since, each time for a report line or a failing test
-(listed in the specification's section on RTL freeze). The last change, in
+(listed in the specification's section on RTL freeze). The last change,
 commit ac5c215, takes the command link's response registers out of the core
 reset, so that an APB read cut by a core reset ends with `pslverr` or with
 the value that it read (bench test `reset_read`). The partition's RTL did
-not change. The partition `vnm_partition` is routed to GDS on its 132.3 x
-129.6 um outline and passed a whole `signoff` run (SIGNOFF PASS, run P9,
-scripts of commit 898b4f3), and passed again on the same layout from the
-checkouts of commits f1c3e95, 285ecb2, e9681cc and a30093c. Rebuilt from an
-empty build folder with the checkout of commit 0c5d7b1, whose partition RTL
-and scripts are P9's, it gave P9's figures and passed a whole `signoff` run
-again (+9.0 ps setup, +1.7 ps hold, 2,998.1 um2 of cells).
+not change.
 
-The top has been taken through every stage of the flow to GDS on the RTL
-of commit d4b23d0. Run T34 (T33's route with the result registers in the
-center column, and a second routed repair with the scripts of commit
-ce653fa) is the latest final database of that RTL. Its whole `signoff` run
-passed 27 checks, among them drc, lvs, routing, grid, ir, power, clocks,
-equiv, rtl, crossings, gatesim, bench, coverage, mutants and levels. Hold
-passes in both modes at every corner. `slack` (-125.4 ps of setup at SS on
-38 endpoints, TNS -0.82 ns) and `electrical` (308 slew misses at SS, no
-capacitance miss) stay open. The project's own checks pass on it but flat
-timing in func, which reads the same setup miss. The figures below that
-name T34 are of that layout, which does not hold the last RTL change.
+The partition `vnm_partition` is routed to GDS on its 132.3 x 129.6 um
+outline and passed a whole `signoff` run (SIGNOFF PASS, run P9, scripts of
+commit 898b4f3). Rebuilt from an empty build folder with later checkouts
+whose partition RTL and scripts are P9's (0c5d7b1, b9a988d, d2dc5bd), it
+gave P9's figures each time (+9.01 ps setup, +22.02 ps hold in the flow's
+final report at SS).
 
-Run T38 lays out the top again from synthesis, with the RTL of commit
-ac5c215 and the make flow (`make top-final`, scripts of T34 under `flow/`,
-checkout of commit 0c5d7b1 and later). It reached a final database, GDS and
-the hand-off views, with 0 router violations and, in the flow's own final
-report at SS, -90.9 ps of setup (TNS -0.81 ns), +22.4 ps of hold, 373 slew
-misses and one capacitance miss (`runs/T38-new-top-layout.rst`). The
-project's own checks on it (layout, scan shift, four-state, flat timing in
-both modes, checkout of 01adef6) pass but flat timing in func, which reads
-the same -90.9 ps. A `signoff` run of the timing group alone (checkout of
-e4f838e) read the same setup miss on 30 endpoints in func at SS, hold
-passing in both modes at every corner, 373 slew misses and one
-capacitance miss at SS, and was stopped before its last four checks. Its
-whole `signoff` run has not been run yet, so the top's sign-off figures
-below are still T34's.
+Three top layouts matter now:
 
-Run T39 lays the top out again on the same RTL with the flow of commit
-de6dc2d (`runs/T39-row-crossings.rst`), which serves every net that crosses
-the partition row outside the column by a buffer in the far band
-(`flow/bhangra_vnm/crossing.tcl`), sizes the routed repair with a margin
-below the slew and capacitance limits, and ends after one routed repair.
-The second routed repair and its eco route of T34 and T38 are kept in
-`flow/retired/` and run from a checkout of commit b9a988d. T39 has been
-routed (0 router violations) and repaired on its route, and its eco route
-was stopped at the end of a session at 214 violations, most of them at the
-south end of the center column; its final database and sign-off are still
-to come, so `make top-final` builds a flow whose final database nobody has
-timed or checked yet. The open items are listed below
-and in `signoff/pending`.
+- **T34** (RTL of d4b23d0, before the last RTL change; scripts of ce653fa)
+  is the last top with a whole `signoff` run. It passed 27 checks, among
+  them drc, lvs, routing, grid, ir, power, clocks, equiv, rtl, crossings,
+  gatesim, bench, coverage, mutants and levels, with hold passing in both
+  modes at every corner. `slack` (-125.4 ps of setup at SS on 38
+  endpoints) and `electrical` (308 slew misses at SS, no capacitance miss)
+  failed. The sign-off figures of the table below are T34's.
+- **T38** (RTL of ac5c215, make flow of 0c5d7b1) is the only final
+  database that carries the last RTL change. Its final report, flat timing
+  and a `signoff` run of the timing group alone read -90.9 ps of setup at
+  SS, 373 slew misses and one capacitance miss; its whole `signoff` run was
+  never made. The flow that built it is no longer what make runs.
+- **T41** (RTL of ac5c215, the make flow of commit 288e808, which is what
+  `make top-final` builds) keeps free sites beside every cell in each
+  legalization, serves each crossing of the partition row by a buffer in
+  the far band and repairs the routed database once
+  (`runs/T41-legalization-padding.rst`). It has been placed and its clock
+  tree built; its routes, final database, GDS, views and sign-off run are
+  still to come, so the flow that make runs has not yet given a final
+  database. T40, the same flow with global placement padded too, was
+  stopped at global routing (`runs/T40-cell-padding.rst`).
 
 ## Targets and results
 
@@ -139,49 +123,30 @@ run repeats exactly. The top's hand-off views are written to
 
 ## Open items
 
-- The last RTL change (commit ac5c215) is laid out by run T38, whose
-  final database, GDS and hand-off views exist in the build folder. Its
-  whole sign-off run is still to come, and until then the top's sign-off
-  figures are T34's, of the RTL before that change. The flow's own final
-  report and flat timing on T38 read -90.9 ps of setup at SS, and the
-  flow's report 373 slew misses and one capacitance miss.
-- The final top misses setup at SS: -125.4 ps on 38 endpoints in the
-  sign-off run of T34 (TNS -0.82 ns; T33 -139.4 ps on 50, T30 -167.9 ps on
-  1,150). The misses run between column taps and band taps, into the error
-  logs and the engine's victim data, whose logic the placer leaves outside
-  the center column. Those clock paths share only the root, so the 5%
-  derate weighs on about 800 ps of clock path at each end.
-- The routed repair's estimates miss the route that follows it. T34's
-  second repair estimated -9.7 ps and the final stage read -125.4 ps. The
-  eco route takes the wires off every net, so any path can change. A third
-  round (probe T35) estimated +9.6 ps and read -133.0 ps, so more rounds do
-  not converge, and the remaining misses call for a placement change.
-- Run T36 made that change (commit 2076c79): the error logs and the update
-  engine's response registers are placed in the column, and nets that
-  leave the column for both bands get a buffer in each band. Its routed
-  repair estimated -24.2 ps (T33: +10.8 ps), and its eco route had not
-  finished when the session ended, so it has no final database, GDS or
-  sign-off run. The placement script is T34's again since commit 8f73545.
-- Run T37, an ECO on T34's second eco route (band feeds and later clocks
-  for the registers that miss setup), was stopped in its eco route and has
-  no result. Its scripts are kept in `flow/retired/` outside the make flow
-  and run from a checkout of commit 8f73545.
-- `electrical`: 308 slew misses at SS on T34's final database, on the RX
-  request crossbar's update repeaters, whose data wires cross the partition
-  row from the north band, where no buffer can stand. T38's final database
-  reads 373 and one capacitance miss. T39's placement serves those
-  crossings by buffers in the far band (placed: 258 slew misses on the
-  estimate, against 470 on T38); whether its final database meets the
-  limits is not yet known.
-- T34's repair stages were run by hand on T33's route, and its first
-  round used the scripts of commit 88e1688. T38 ran both rounds with the
-  make flow of 0c5d7b1. The make flow now runs one round (T39).
-- The eco route slows down in the densest spots, at the two ends of the
-  center column (75 to 86% of cell area in 10 um bins). T29's eco route did
-  not converge there, and T39's still had 214 violations after its 13th
-  iteration, when the session ended, most of them there.
-- `make signoff` has not yet run to its end in one piece. From an empty
-  build folder it needed about 11 hours with two routed repairs, longer
-  than a working session; one round saves about two and a half.
+- No top that carries the last RTL change has a whole `signoff` run, GDS
+  checked by sign-off, or README figures of its own. T41 is to give them,
+  with `make top-final` and then `signoff run signoff/bhangra_vnm.toml`.
+  The figures of the table below that name T34 or T38 are of layouts that
+  `make top-final` no longer builds.
+- `slack`: the final top misses setup at SS (T34: -125.4 ps on 38
+  endpoints in sign-off; T38: -90.9 ps in the flow's final report). The
+  misses run between column taps and band taps, into the error logs and
+  the engine's victim data. Those clock paths share only the root, so the
+  5% derate weighs on about 800 ps of clock path at each end.
+- `electrical`: T34 misses the slew limit on 308 pins at SS, and T38 on
+  373 with one capacitance miss, on nets that crossed the partition row in
+  one wire. The far-band buffers and the routed repair's margins below the
+  limits have not yet been measured on a final database.
+- The routed repair's figures are estimates until the eco route after it
+  has been extracted (T34: -9.7 ps estimated, -125.4 ps after the route).
+- The eco routes of T29 and T39 did not converge at the two ends of the
+  center column. T41's padding of every legalization is meant to mend
+  that, and is judged by T41's eco route.
+- `make signoff` has not run to its end in one piece. The partition takes
+  about two hours to GDS and views, the top about seven, and the top's
+  whole `signoff` run four to five.
 - The strip is 6.6 times as long as it is tall, against about six, because
   the top's logic needs a 120 um column (review finding DR-22).
+- The stages that the make flow no longer runs are kept in
+  `flow/retired/`, outside the make flow and CI, with the commit that each
+  runs at (b9a988d and 8f73545).
