@@ -56,3 +56,8 @@ placement the padding changes little at the south end of the column: its
 the later stages' cells from filling that spot is read at each later stage.
 A global route of ten extra iterations on the same placement (the trial's)
 overflowed by 2 (T39's placement: 3).
+
+.. image:: T41-placed.png
+
+The picture (``flow/common/image.tcl`` on ``place.odb``, scaled down)
+shows the partitions as abstracts, the bands and the column's logic.
