@@ -584,3 +584,16 @@ while it ran.
      - not routed
      - 62,410 cells, 68.41% placed; 73,020, 68.91% after the tree
      - ac5c215 with the make flow of d2dc5bd
+   * - `T41 <T41-legalization-padding.rst>`_
+     - bhangra_vnm
+     - clock tree; global route stopped in its first route by the end of
+       the session (every legalization padded, global placement as T39's)
+     - +0.06 placed; +3.6 after the tree
+     - 0 placed; 0 after the tree
+     - +13.69 (SS) placed; +9.7 (FF) after the tree
+     - 2 after ten extra iterations on the placement (scratch route)
+     - not routed
+     - 62,267 cells, 68.40% placed, SLVT 23.1%; 72,350, 68.88% after the
+       tree; south end of the column up to 83.8% of cell area in a 10 um
+       bin after the tree
+     - ac5c215 with the make flow of 288e808

@@ -61,3 +61,36 @@ overflowed by 2 (T39's placement: 3).
 
 The picture (``flow/common/image.tcl`` on ``place.odb``, scaled down)
 shows the partitions as abstracts, the bands and the column's logic.
+
+Clock tree
+----------
+
+The clock stage took 39 minutes (01:27 to 02:06)::
+
+    flow: slow: worst setup 3.6 ps, setup TNS 0.0 ps, worst hold 10.6 ps, hold TNS 0.0 ps
+    flow: fast: worst setup 134.9 ps, setup TNS 0.0 ps, worst hold 9.7 ps, hold TNS 0.0 ps
+    flow: max slew violations 142
+    flow: standard cells 72350, 11913.2 um2
+    flow: utilization 68.88%
+    flow: 94 bins of 10 um over 60% cell area, 33 over 70%, 14 over 80%
+    flow: dense bin 88.0% at 901.1, 21.1 um
+    flow: dense bin 83.8% at 581.1, 11.1 um
+
+T39 read +1.2 ps, +9.4 ps of hold at FF, 152 slew misses and 72,232 cells
+here; T40 +5.0 ps and 73,020 cells. The first hold repair put in 6,172
+hold buffers (T40: 6,608).
+
+The padding did not keep the south end of the column from filling. Its
+10 um bins (x 571 to 601, y 11 to 41 um) read 57.9 to 83.8% after the
+tree, against 53.8 to 71.8% at placement; the bin at (581, 11) um is the
+fourth densest of the top. One free site on each side of a cell of ten
+sites still lets a bin fill to about 83% of cell area, and the clock
+stage's delay stages and hold buffers filled it to that. T29's densest
+bins of the detailed route read 75 to 86%. A cap that binds lower there
+(wider padding, or a density limit on the column's ends) has not been
+tried.
+
+The global-route stage started at 02:06 and was stopped at 02:12 in its
+first route, when the session's landing time came. T41's placement and
+clock-tree databases are in the build folder; ``make top-final
+THREADS=8`` goes on from the global-route stage if the folder survives.

@@ -140,8 +140,11 @@ run repeats exactly. The top's hand-off views are written to
 - The routed repair's figures are estimates until the eco route after it
   has been extracted (T34: -9.7 ps estimated, -125.4 ps after the route).
 - The eco routes of T29 and T39 did not converge at the two ends of the
-  center column. T41's padding of every legalization is meant to mend
-  that, and is judged by T41's eco route.
+  center column. T41 pads every legalization, but its clock stage still
+  filled a 10 um bin at the column's south end to 83.8% of cell area
+  (T29's route did not converge at 75 to 86%). A lower cap on the column's
+  ends has not been tried; T41's eco route will show whether its padding
+  is enough.
 - `make signoff` has not run to its end in one piece. The partition takes
   about two hours to GDS and views, the top about seven, and the top's
   whole `signoff` run four to five.
