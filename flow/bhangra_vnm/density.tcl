@@ -3,11 +3,12 @@
 # Keep free sites beside every standard cell in every legalization of the
 # place, clock, global-route and routed repair stages: one on each side of
 # every cell, and two beside the kit's hold buffers (HB*), the most numerous
-# of the cells that the later stages add. The cells that those stages add
-# then spread out instead of filling the last free sites at the two ends of
-# the center column, where the eco route of runs T29 and T39 could not clear
-# its violations (T39: 360 HB2xp67 among 69% of cell area in the 30 um square
-# at the south end). Global placement itself is not padded: padded by one or
+# of the cells that the later stages add, so that no added cell takes the
+# last free sites between two others at the two ends of the center column,
+# where the eco route of runs T29 and T39 could not clear its violations
+# (T39: 360 HB2xp67 among 69% of cell area in the 30 um square at the south
+# end). A 10 um bin can still fill to about 83% of cell area: T41's clock
+# stage filled one there to 83.8%. Global placement itself is not padded: padded by one or
 # two sites, it moved the TX reorder buffer's entry writes into the column's
 # north-west corner beside the stacked result registers, and global routing
 # overflowed there (run T40). The setting is not stored in the database, and
